@@ -1,0 +1,405 @@
+.. ===========================================================================
+.. plan.rst
+.. Specification of the tunnel core
+.. ===========================================================================
+
+==========================================
+Abergele-HTT tunnel core: specification
+==========================================
+
+1. Design
+=========
+
+Abergele-HTT (``htt_tunnel``) is the non-coherent HyperTransport tunnel core of
+the cluster-node I/O chip. It joins two 16-bit links at 800 MT/s, side A and
+side B, and the chip's PCI-X bridge. The link layer and the bridge pass each
+packet stream as 128 bits per cycle in each direction. The core decodes every
+control packet, claims downstream requests for the bridge or forwards them to
+the other side, keeps HyperTransport's producer-consumer order, tracks the
+bridge's source tags and returns buffer credits. It is one flat level on
+sky130hd at 100 MHz, with 12 SRAM macros as data buffers.
+
+What the core does at its ports and registers is given in the interface
+document (*Abergele-HTT tunnel core: interface*). This document gives how it
+is built, and derives its sizes and margins.
+
+2. Clocks, resets and modes
+===========================
+
+The core has two clocks, asynchronous to each other. The following table gives
+their periods in each mode.
+
+=========  ============  ============  ===========================================
+clock      ``func``      ``shift``     domain
+=========  ============  ============  ===========================================
+``clk``    10 ns         40 ns         everything but the APB slave
+``pclk``   25 ns         40 ns         APB slave and its half of the handshake
+=========  ============  ============  ===========================================
+
+Setup uncertainty is 3% of each period (0.30, 0.75 and 1.20 ns) and hold
+uncertainty 50 ps. Setup is signed off at ss, 1.60 V, 100 C with 5% OCV, and
+hold at ss and ff. Every crossing between the clocks is bounded by one core
+period (10 ns).
+
+The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+(``scan_en`` = 1, ``test_mode`` = 1).
+
+2.1 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-stage reset
+synchronizer (``htt_reset_sync``). In ``test_mode`` the synchronizers pass the
+reset pins straight through.
+
+2.2 APB handshake
+-----------------
+
+The APB slave (``htt_apb``, ``pclk``) and the register block (``htt_regs``,
+``clk``) exchange a four-phase level handshake. The ``pclk`` half raises a
+request with address, data and direction held in registers that have no reset;
+it loads them only when a new transfer starts and the acknowledge is low. The
+``clk`` half latches address, data and direction when it first sees the
+synchronized request, performs the access, and raises the acknowledge with the
+read data and an error flag held steady.
+
+After its own reset each half acts only once it has seen the other idle: the
+``clk`` half waits for the request low, the ``pclk`` half for the acknowledge
+low. The ``pclk`` half also sees the ``clk`` domain's reset through a
+synchronizer that asserts asynchronously. If that reset is seen during a
+transfer, the ``pclk`` half ends the transfer with ``apb_pslverr`` and drops
+the request. A write that the ``clk`` half applied before its reset is erased
+by that reset, so the write has not landed and the error is true.
+
+A window write is applied to both matcher copies before the acknowledge rises,
+so it takes effect for every header that arrives after the APB transfer
+completes.
+
+3. Units
+========
+
+Each unit is one module in its own file. The following table lists them.
+
+============================  ===========================  =====================================================
+module                        instances                    function
+============================  ===========================  =====================================================
+``htt_tunnel``                top                          wiring of the units
+``htt_rx``                    ``u_rx_a``, ``u_rx_b``       input register, framing, decode, route decision,
+                                                           tag lookup, data write, credit release
+``htt_window_match``          one in each ``htt_rx``       own copy of the 16 windows, registered route decision
+``htt_brx``                   ``u_rx_br``                  the same for the bridge's stream
+``htt_queue``                 ``u_q_a``, ``u_q_b``,        ``3 D`` command entries, one clock gate an entry,
+                              ``u_q_br``                   packet sequencer, credit release
+``htt_order``                 one in each ``htt_queue``    PassPW matrix, age matrices, pick
+``htt_tx``                    ``u_tx_a``, ``u_tx_b``,      credit counters, two-source grant, output register
+                              ``u_tx_br``
+``htt_databuf``               ``u_buf_a``, ``u_buf_b``,    four SRAMs and the registers beside them
+                              ``u_buf_br``
+``htt_sram_512x32``           8                            SRAM wrapper
+``htt_sram_256x32``           4                            SRAM wrapper
+``htt_tags``                  ``u_tags``                   64 source tags over the bridge's two UnitIDs
+``htt_regs``                  ``u_regs``                   registers, ``clk`` half of the handshake, guard
+``htt_apb``                   ``u_apb``                    APB slave, ``pclk`` half of the handshake
+``htt_sync``                  many                         two-stage synchronizer
+``htt_reset_sync``            2 and more                   reset synchronizer
+``htt_clock_gate``            many                         clock gate (``sdlclkp``)
+============================  ===========================  =====================================================
+
+4. Sources, destinations and grants
+===================================
+
+Each source feeds two destinations, and each destination takes two sources.
+The following table gives them, with the source that a destination's grant
+parks on after reset.
+
+==========  ========================  ==========================
+unit        destinations (index 0, 1)  sources (index 0, 1)
+==========  ========================  ==========================
+``u_q_a``   ``b_tx``, ``br_in``       
+``u_q_b``   ``a_tx``, ``br_in``       
+``u_q_br``  ``a_tx``, ``b_tx``        
+``u_tx_a``                            ``u_q_b``, ``u_q_br``
+``u_tx_b``                            ``u_q_a``, ``u_q_br``
+``u_tx_br``                           ``u_q_a``, ``u_q_b``
+==========  ========================  ==========================
+
+A grant parks on source 0 after reset.
+
+5. Queues, ordering and arbitration
+===================================
+
+5.1 Entries
+-----------
+
+Each source has ``3 D`` entries: 0 to D-1 posted, D to 2D-1 non-posted and 2D
+to 3D-1 response. An entry holds its 64-bit control packet, a destination bit,
+its number of data beats (0 to 4) and two state bits, ``valid`` (allocated)
+and ``pending`` (not yet picked). A new packet takes the lowest-numbered free
+entry of its channel. An entry is released (``valid`` cleared) and its credit
+returned after its last data beat has been read from the buffer, or at its pick
+when it has no data.
+
+5.2 Ordering state
+------------------
+
+Each non-posted and response entry i has a row of D wait bits ``W[i][j]``, one
+for each posted entry j. When entry i is written, ``W[i][j]`` is set for every
+posted entry j that is pending and is not being picked in that cycle, unless
+i's ``PassPW`` is set. When a posted entry is picked, its column is cleared in
+every row in the same cycle.
+
+Each channel has an age matrix: ``O[i][j]`` is set when entry j of the same
+channel was valid and pending when entry i was written. The head of a channel
+for a destination is its pending entry for that destination with no older
+pending entry for the same destination.
+
+5.3 Request flags and grants
+----------------------------
+
+Each queue registers one request flag for each of its two destinations:
+
+``REQ[d]`` = some entry for destination d is pending with a clear wait row (for
+a bridge non-posted request, with a free tag of its UnitID), or is being written
+in this cycle with a clear wait row.
+
+Each transmit unit holds a grant register (source, valid, channel mask) and a
+credit counter for each channel. The channel mask is registered every cycle as
+the channels whose counters, after any consume of that cycle, are non-zero. A
+grant lets its holder send one packet of a channel in the mask. After a pick
+in cycle t of a packet with b data beats, the port carries that packet from
+cycle t+3 to t+3+b, so the transmit unit registers its next grant no earlier
+than the end of cycle t+b, and the next pick for the port comes no earlier
+than cycle t+b+1.
+
+A queue picks at most one packet in a cycle. It may pick for destination d in
+cycle t only if all of the following hold:
+
+- destination d's grant names the queue and is valid;
+- the queue's own ``REQ[d]``, as registered at the end of cycle t-1 and seen by
+  the transmit unit in cycle t, is set;
+- the queue did not pick for destination d in cycle t-1;
+- the queue's read port is free: its previous pick, of a packet with b data
+  beats, was in cycle t-b-1 or earlier (the sequencer loads the read address
+  of line j of a packet picked in cycle t at the end of cycle t+j);
+- the entry is the head of its channel for d, its wait row is clear, the
+  credit of its channel is covered by the grant, and for a bridge non-posted
+  request a tag of its UnitID is free.
+
+Among the channels that may go, the queue takes them in turn (round robin).
+The pick is registered at the end of cycle t. It tells the transmit unit the
+channel and the number of data beats (the consume message, seen in cycle
+t+1), clears the entry's ``pending`` bit, clears the entry's column if it is
+posted, and starts the read sequencer.
+
+The transmit unit, on seeing a consume message in cycle t+1, takes one credit
+of its channel and computes its next grant. It switches the grant to the other
+source when that source's ``REQ`` is set and either the holder's ``REQ`` is
+clear or the holder has just consumed; otherwise it re-grants the holder
+(parking). A grant whose holder's ``REQ`` is clear is switched at once,
+because the holder cannot pick under it in that cycle. A holder whose ``REQ``
+stays set for 4 cycles without a pick while the other source's ``REQ`` is set
+loses the grant: the transmit unit clears the grant's valid bit for a cycle,
+counts any consume message that then arrives, and grants the other source.
+
+Because the pick depends on the registered ``REQ`` seen by both sides, the
+transmit unit never takes a grant away in a cycle in which the holder can use
+it, and no control beat leaves without a credit.
+
+5.4 The pick-and-clear loop
+---------------------------
+
+The pick reads the registered matrices, pending bits, grants and credits, and
+its result clears a column of ``W`` and the ``pending`` bit in the same cycle.
+This is a one-cycle loop across all ``3 D`` entries of a source, and the
+longest logic path of the queue.
+
+6. Memories
+===========
+
+The data buffers are the kit's SRAMs. Each has a read-write port 0 and a read
+port 1; port 0 only writes and port 1 only reads. Four macros side by side make
+a 128-bit line, and each entry owns four lines (64 bytes), lines ``4 i`` to
+``4 i + 3`` of entry i. The bridge's non-posted entries carry no data, so its
+buffer holds posted entries at lines 0 to ``4 D - 1`` and response entries at
+``4 D`` to ``8 D - 1``.
+
+======================  ============================================  ======  ===========
+buffer                  macros                                        lines   lines used
+======================  ============================================  ======  ===========
+``u_buf_a``, ``u_buf_b``  4 x ``sky130_sram_2kbyte_1rw1r_32x512_8``   512     12 D = 240
+``u_buf_br``            4 x ``sky130_sram_1kbyte_1rw1r_32x256_8``     256     8 D = 160
+======================  ============================================  ======  ===========
+
+The bridge's buffer bounds D at 32.
+
+A write crosses the block from the receive unit's input register and is
+latched by the macro at the end of the next cycle. A read address crosses from
+the queue's sequencer register and is latched at the end of the next cycle.
+The read data leaves the macro after the falling edge and is captured by a
+register beside the macro. No register is added on either path (W = R = 0),
+which meets R <= W <= R + 1. The SRAM wrapper asserts that its two ports never
+address one line in one cycle.
+
+7. Pipeline and latency
+=======================
+
+A write forwarded without contention follows this pipeline, counted from its
+header on the receive pins in cycle 0.
+
+=====  ==========================================================
+cycle  step
+=====  ==========================================================
+0      header on the receive pins, captured at the end of the cycle
+1      decode and window match, route decision and entry registered
+2      tag lookup, entry written, wait row set, ``REQ`` registered
+3      pick under a parked grant
+4      read address crosses to the macro, latched at the end
+5      read data after the falling edge, captured beside the macro
+6      header on the transmit pins, data crosses back
+7      first data beat on the transmit pins
+=====  ==========================================================
+
+Forwarding latency is therefore 6 cycles at the pins, against a limit of 8,
+when the grant is parked on the packet's source, and 7 when it is parked on the
+port's other source. Data beat k arrives in cycle k, is written at the end of
+cycle k + 1 and read at the end of cycle k + 3, two cycles after its write.
+
+8. Sizes and margins
+====================
+
+8.1 Queue depth
+---------------
+
+Full rate needs the credit round trip of a channel to stay under ``5 D``
+cycles, since a saturated port uses one entry every 5 cycles. The buffer lines
+bound D at 32 on the bridge side (``8 D <= 256``) and at 42 on the link sides
+(``12 D <= 512``). The planned depth is 20 (a round trip of up to 99 cycles),
+and the accepted range 8 to 24. Trial synthesis sets D within that range to
+bring the placed cell count nearest 86,000 (section 11).
+
+8.2 Flops
+---------
+
+At D = 20 the queues hold most of the flops. The following table counts them
+for one source.
+
+==========================  ==============  ======
+item                        formula         flops
+==========================  ==============  ======
+control packets             ``3 D x 64``    3,840
+destination, beats, state   ``3 D x 6``     360
+wait matrix                 ``2 D x D``     800
+age matrices                ``3 D (D-1)``   1,140
+==========================  ==============  ======
+
+Three sources hold about 18,400 flops, and the rest of the core (input,
+output and crossing registers, tags, windows, registers) about 5,000.
+
+8.3 Timing budgets
+------------------
+
+Port budgets leave at least 4 ns of the 10 ns period to the logic: a link
+input arrives 4.5 ns after the clock and is captured by the input register,
+and a transmit output leaves the output register and must reach its pin
+within 5.5 ns less the setup uncertainty (0.3 ns). Every SRAM access crosses
+the block from register to register in a full cycle; the longest such wire is
+about 3.5 mm. Read data leaves the macro 0.58 ns after the falling edge at ss
+with the 10% derate, which leaves about 4 ns of the half period for the wire
+to the capture register beside the macro.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is a rectangle of about 1.6:1, 2.83 x 1.77 mm (5.0 mm2) at the
+start, and is fixed at RTL freeze at 56% utilization within 7 mm2.
+Utilization is the placed standard-cell area (without taps, fill and decap)
+over the core area outside the macros and their 10 um halos. The macros take
+3.04 mm2 by their LEFs and 3.39 mm2 with their halos, so a core of 5.0 mm2
+leaves about 1.6 mm2 for 0.95 mm2 of cells (59%); the outline grows to about
+5.1 mm2 for 56%.
+
+9.2 Macros
+----------
+
+The macros stand in three rows across the north, in four columns. From the
+west, the columns are A's buffer (three 512x32), a mixed column (A's and B's
+fourth 512x32 and the bridge's fourth 256x32), the bridge's buffer (three
+256x32) and B's buffer (three 512x32). They fit in
+``3 x 703 + 500 + 5 x 40 = 2,809`` um across and ``3 x 437 + 4 x 40 = 1,471``
+um down, with their halos, which leaves a south band of about 300 um. Every
+macro has pins on all four faces, so each face has a channel with placement
+rows at least 40 um wide, and no macro is flush with the die edge. Macros are
+placed in R0, MX, MY or R180 only, since a turn by 90 degrees puts their met4
+supply bars parallel to the met5 straps. Neighbours alternate orientation so
+that they share a face channel.
+
+9.3 Ports and units
+-------------------
+
+The six stream ports lie on the south edge in the I/O hub's order, and the
+receive, queue and transmit units sit in the south band behind them. The
+registers beside the macros sit in the channels. APB, clocks, resets and scan
+lie on the west edge.
+
+9.4 Power grid
+--------------
+
+The grid is met1 rails, met4 vertical straps and met5 horizontal straps. The
+met5 straps run over the macros and join each macro's met4 supply bars, and
+the block is fed at the west and east ends of its met5 straps. With straps of
+1.6 um every 27.2 um the static drop is estimated at 15 to 25 mV, against the
+specification's 3% (54 mV at 1.8 V), counting 10 mW for each active SRAM.
+
+9.5 Clock tree
+--------------
+
+The clock enters on the west edge. The flow builds the tree from the kit's
+clock cells. Each macro's two clock pins join the register tree, not a
+separate macro tree.
+
+10. Test
+========
+
+The design has full scan, 16 chains of about 1,400 flops each, shifted at
+25 MHz. A chain holds flops of one clock domain, or has a lockup latch where
+the domain changes, and no chain ends on a synchronizer's first stage. Clock
+gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind a wrapper, with the test
+enable from ``scan_en``. Scan flops are swapped in after the floorplan and
+stitched by location after the first global placement. The macros are not
+scanned.
+
+11. Size
+========
+
+The planned size is about 86,000 cells as placed. Trial synthesis counts the
+cells, and D is then set within 8 to 24 to bring the placed count nearest that
+figure. The sign-off bar ``cells`` is twice the estimate, because synthesis
+settings alone move the count by half, so it only guards against runaway
+synthesis. The project's own cell count, at every synthesis and placement,
+fails above 150,000 synthesized cells.
+
+12. Sign-off
+============
+
+There is one level, ``htt_tunnel``, so sign-off timing is already flat. The
+modes are ``func`` and ``shift``, the clocks ``clk`` and ``pclk``, and the
+port prefixes those of the interface. The testbench's workload prints
+``FIGURE write_interval`` and ``FIGURE forward_latency``. The project's own
+scripts measure what sign-off does not: utilization and aspect ratio, pin
+sides and order, macro orientation and channels, the distance from each macro
+input to its driver, the scan chains by a shift simulation, unknowns on the
+control outputs after reset, the fitted layer RC and the stage margins.
+
+13. Flow release
+================
+
+The flow release holds the set-up, built by script from the installed kit,
+which only removes: the hd library without its ``lpflow`` and probe cells, the
+clock cells (``clkbuf``, ``clkinv``, ``clkinvlp``, ``clkdlybuf4s``) reserved
+for the tree, the delay cells (``dlygate4sd``, ``dlymetal6s``) allowed for
+hold repair alone, and signals on met1 to met4. It also holds per-layer R and
+C fitted to OpenRCX on this block's routes, and a setup margin for each stage
+from placement to detailed route, each covering the block's measured drift to
+extracted sign-off.
