@@ -1,0 +1,108 @@
+# ==============================================================================
+# Makefile
+# Builds the htt_tunnel block from kit and RTL
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+THREADS  ?= 8
+PDK_ROOT ?= /opt/pdk
+PDK      ?= sky130A
+TCLSH    ?= tclsh
+export PDK_ROOT PDK
+
+include tools/tools.mk
+
+.PHONY: all setup cells synth FORCE
+FORCE:
+
+all: synth
+
+# ------------------------------------------------------------------------------
+# Stage stamps
+# ------------------------------------------------------------------------------
+
+# Each stage has build/STAGE/inputs.sha, the hash of its command line and input
+# files. It is rewritten only when that hash changes, so a stage reruns on a
+# change of content and never on a file date alone. A stage sets STAGE_COMMAND
+# and STAGE_INPUTS on its stamp.
+%/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(STAGE_COMMAND)'; cat /dev/null $(STAGE_INPUTS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# ------------------------------------------------------------------------------
+# Set-up
+# ------------------------------------------------------------------------------
+
+KIT            := $(PDK_ROOT)/$(PDK)/libs.ref
+CORNERS        := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SRAMS          := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+KIT_FILES      := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+                  $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(KIT)/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef \
+                  $(foreach corner,$(CORNERS),$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib) \
+                  $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib) \
+                  $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
+
+SETUP_DIR      := build/setup
+SETUP_SLOW_LIB := $(SETUP_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+SETUP_SRAM_LIB := $(foreach sram,$(SRAMS),$(SETUP_DIR)/$(sram)_TT_1p8V_25C.lib)
+CELL_LISTS     := $(wildcard flow/cells/*.txt)
+
+$(SETUP_DIR)/inputs.sha: STAGE_COMMAND = setup.tcl cells.tcl $(KIT)
+$(SETUP_DIR)/inputs.sha: STAGE_INPUTS = flow/setup.tcl flow/cells/cells.tcl $(CELL_LISTS) $(KIT_FILES)
+
+$(SETUP_DIR)/done: $(SETUP_DIR)/inputs.sha
+	rm -rf $(SETUP_DIR)/cells $(SETUP_DIR)/*.lib $(SETUP_DIR)/*.lef $(SETUP_DIR)/*.tlef $@
+	$(TCLSH) flow/cells/cells.tcl $(SETUP_DIR)/cells
+	diff -r -x cells.tcl flow/cells $(SETUP_DIR)/cells \
+	    || { echo "flow/cells differs from its generator: run make cells and commit the lists"; exit 1; }
+	$(TCLSH) flow/setup.tcl $(SETUP_DIR)
+	touch $@
+
+setup: $(SETUP_DIR)/done
+
+cells:
+	$(TCLSH) flow/cells/cells.tcl flow/cells
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_DIR     := build/synth
+SYNTH_SDC     := constraints/func.sdc
+SYNTH_THREADS ?= 4
+
+RTL_LIST  = $(shell $(TCLSH) scripts/rtl_files.tcl)
+RTL_FILES = $(filter-out +%,$(RTL_LIST))
+RTL_INC   = $(wildcard $(patsubst +incdir+%,%/*,$(filter +incdir+%,$(RTL_LIST))))
+
+$(SYNTH_DIR)/inputs.sha: $(SETUP_DIR)/done
+$(SYNTH_DIR)/inputs.sha: STAGE_COMMAND = $(SYNTH_RUN) $(shell $(SYNTH_VERSION)) $(SYNTH_SDC) $(RTL_LIST)
+$(SYNTH_DIR)/inputs.sha: STAGE_INPUTS = $(SETUP_DIR)/inputs.sha tools/synth.tcl scripts/cell_count.tcl \
+    $(wildcard constraints/*.sdc) $(RTL_FILES) $(RTL_INC)
+
+$(SYNTH_DIR)/done: $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages $@
+	test -n "$(RTL_FILES)" || { echo "no RTL file list: design.json or rtl/files.f"; exit 1; }
+	printf '%s\n' $(RTL_LIST) > $(SYNTH_DIR)/rtl.f
+	$(SYNTH_RUN) $(SETUP_DIR)/kit.tcl $(SYNTH_DIR)/rtl.f $(SYNTH_SDC) $(SYNTH_DIR) $(SYNTH_THREADS) \
+	    2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(TCLSH) scripts/cell_count.tcl $(SYNTH_DIR)/htt_tunnel.v $(SYNTH_DIR)/cell_count.txt \
+	    $(SETUP_SLOW_LIB) $(SETUP_SRAM_LIB)
+	touch $@
+
+synth: $(SYNTH_DIR)/done
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+-include flow/layout.mk
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+include tools/equiv.mk

@@ -1,0 +1,43 @@
+# ==============================================================================
+# shift.sdc
+# Scan shift mode constraints for htt_tunnel
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name clk  -period 40.0 [get_ports clk]
+create_clock -name pclk -period 40.0 [get_ports pclk]
+
+set_clock_uncertainty -setup 1.20 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Every scan flop takes its scan input and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+
+# The reset synchronizers pass rst_n and presetn straight through, so the
+# tester controls the resets.
+set_case_analysis 1 [get_ports test_mode]
+
+# The tester holds rst_n released while the chains shift, because a reset
+# would clear the flops that are shifting.
+set_case_analysis 1 [get_ports rst_n]
+
+# The tester holds presetn released for the same reason.
+set_case_analysis 1 [get_ports presetn]
+
+# ------------------------------------------------------------------------------
+# Port budgets, ns outside the block
+# ------------------------------------------------------------------------------
+
+set link_budget   10.0
+set bridge_budget 10.0
+set apb_budget    10.0
+set scan_budget   10.0
+
+source [file join [file dirname [info script]] common.sdc]
