@@ -1,0 +1,56 @@
+# ==============================================================================
+# layout.mk
+# Floorplan and placement stages of htt_tunnel
+# ==============================================================================
+
+.PHONY: floorplan place check_floorplan
+
+FLOORPLAN_DIR := build/floorplan
+PLACE_DIR     := build/place
+FUNC_SDC      := constraints/func.sdc
+OPENROAD      ?= openroad
+
+# Layout pictures come from the open tool, since the router draws none
+PICTURE_RUN    = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan: outline, macros, pins, taps, scan flops and power grid
+# ------------------------------------------------------------------------------
+
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/done
+$(FLOORPLAN_DIR)/inputs.sha: STAGE_COMMAND = $(PNR_RUN) flow/floorplan.tcl $(shell $(PNR_VERSION))
+$(FLOORPLAN_DIR)/inputs.sha: STAGE_INPUTS = $(SETUP_DIR)/inputs.sha $(SYNTH_DIR)/htt_tunnel.v \
+    flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+
+$(FLOORPLAN_DIR)/htt_tunnel.odb: $(FLOORPLAN_DIR)/inputs.sha
+	rm -f $@ $(FLOORPLAN_DIR)/htt_tunnel.def
+	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log
+	LAYOUT_DEF=$(FLOORPLAN_DIR)/htt_tunnel.def LAYOUT_PICTURE=$(FLOORPLAN_DIR)/htt_tunnel.png \
+	    $(PICTURE_RUN) > $(FLOORPLAN_DIR)/picture.log 2>&1
+
+floorplan: $(FLOORPLAN_DIR)/htt_tunnel.odb
+
+# ------------------------------------------------------------------------------
+# Placement: global placement, scan chains, repair, legalization, timing
+# ------------------------------------------------------------------------------
+
+$(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/htt_tunnel.odb
+$(PLACE_DIR)/inputs.sha: STAGE_COMMAND = $(PNR_RUN) flow/place.tcl $(shell $(PNR_VERSION))
+$(PLACE_DIR)/inputs.sha: STAGE_INPUTS = $(FLOORPLAN_DIR)/inputs.sha flow/settings.tcl flow/place.tcl \
+    flow/scan_stitch.tcl $(FUNC_SDC) constraints/common.sdc $(wildcard flow/layer_rc.tcl)
+
+$(PLACE_DIR)/htt_tunnel.odb: $(PLACE_DIR)/inputs.sha
+	rm -f $@ $(PLACE_DIR)/htt_tunnel.def $(PLACE_DIR)/scan_chains.txt
+	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
+	LAYOUT_DEF=$(PLACE_DIR)/htt_tunnel.def LAYOUT_PICTURE=$(PLACE_DIR)/htt_tunnel.png \
+	    $(PICTURE_RUN) > $(PLACE_DIR)/picture.log 2>&1
+
+place: $(PLACE_DIR)/htt_tunnel.odb
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets on the placed design
+# ------------------------------------------------------------------------------
+
+check_floorplan: $(PLACE_DIR)/htt_tunnel.odb
+	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 \
+	    | tee $(PLACE_DIR)/check_floorplan.log

@@ -1,0 +1,250 @@
+# =============================================================================
+# place.tcl
+# Placement, scan stitching and placed timing of htt_tunnel
+# =============================================================================
+
+source flow/settings.tcl
+
+read_views
+read_db $floorplan_dir/$design.odb
+read_sdc $func_sdc
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# =============================================================================
+# Global placement and scan
+# =============================================================================
+
+# scan_en is left alone until the stitching builds its tree by location
+set scan_enable_net [get_nets [[[$block findBTerm scan_en] getNet] getName]]
+set_dont_touch $scan_enable_net
+
+# Only the channels carry wires past the two upper macro rows, so global
+# placement fills the area above the south row only partly and keeps the
+# rest of the logic in the south band. The cap is lifted before
+# legalization, which would take it for a hard blockage.
+set south_row_top [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set south_row_top [expr {min($south_row_top, [[$inst getBBox] yMax])}]
+    }
+}
+set core [$block getCoreArea]
+set upper [odb::dbBlockage_create $block [$core xMin] \
+               [expr {$south_row_top + [ord::microns_to_dbu $macro_halo]}] [$core xMax] [$core yMax]]
+$upper setMaxDensity $upper_density
+
+global_placement -timing_driven -virtual_cts -density $place_density
+odb::dbBlockage_destroy $upper
+
+source flow/scan_stitch.tcl
+
+# =============================================================================
+# Registers beside the macros
+# =============================================================================
+
+# Point just outside the halo, across the face nearest the pins
+proc beside {macro iterms distance} {
+    set box [$macro getBBox]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set pin [$iterm getBBox]
+        incr x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        incr y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    set faces [list \
+        [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $distance}] $y] \
+        [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $distance}] $y] \
+        [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $distance}]] \
+        [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $distance}]]]
+    set best {}
+    foreach {gap point} $faces {
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap $point]
+        }
+    }
+    return [lindex $best 1]
+}
+
+proc move_to {inst point} {
+    lassign $point x y
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+# Every macro input is driven from within the reach. A register or buffer
+# that serves this macro alone moves beside its pins; any other driver gets
+# a buffer there for this macro's loads. A register that alone captures a
+# read data bit moves beside its pin too, since the data arrives after the
+# falling edge.
+set distance [ord::microns_to_dbu [expr {$macro_halo + $sram_pull}]]
+set buffer_master [[ord::get_db] findMaster $sram_buffer]
+set moved 0
+set buffered 0
+set captures 0
+set beside_macros [dict create]
+foreach macro [$block getInsts] {
+    set master [$macro getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set clock_pins {}
+    foreach lib_pin [get_lib_pins [$master getName]/*] {
+        if {[get_property $lib_pin is_clock]} {
+            lappend clock_pins [get_name $lib_pin]
+        }
+    }
+    set inputs [dict create]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            set loads [lsearch -all -inline -not [$net getITerms] $iterm]
+            if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
+                set capture [[lindex $loads 0] getInst]
+                if {[$capture findITerm CLK] ne "NULL"} {
+                    move_to $capture [beside $macro [list $iterm] $distance]
+                    dict set beside_macros [$capture getName] 1
+                    incr captures
+                }
+            }
+        } elseif {[lsearch $clock_pins [[$iterm getMTerm] getName]] < 0} {
+            dict lappend inputs $net $iterm
+        }
+    }
+    dict for {net pins} $inputs {
+        set point [beside $macro $pins $distance]
+        set driver [driver_iterm $net]
+        set other_loads [expr {[llength [$net getITerms]] - 1 - [llength $pins] + [llength [$net getBTerms]]}]
+        if {$driver ne "NULL" && $other_loads == 0} {
+            set driver_inst [$driver getInst]
+            set driver_name [[$driver_inst getMaster] getName]
+            if {[$driver_inst findITerm CLK] ne "NULL" || [string match *__buf_* $driver_name]} {
+                move_to $driver_inst $point
+                dict set beside_macros [$driver_inst getName] 1
+                incr moved
+                continue
+            }
+        }
+        set name sram_input_[$macro getId]_[incr buffered]
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set local_net [odb::dbNet_create $block $name]
+        foreach iterm $pins {
+            $iterm connect $local_net
+        }
+        [$buffer getFirstInput] connect $net
+        [output_iterm $buffer] connect $local_net
+        move_to $buffer $point
+        dict set beside_macros [$buffer getName] 1
+    }
+}
+puts [format "macro inputs  %5d drivers moved beside their pins, %5d buffers added" $moved $buffered]
+puts [format "macro outputs %5d capture registers moved beside their pins" $captures]
+global_connect
+
+# =============================================================================
+# Repair and legalization
+# =============================================================================
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# improve_placement would pull the cells beside the macros back toward
+# their other pins, so they stay put meanwhile. Repair may have removed some.
+set held {}
+foreach name [dict keys $beside_macros] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+improve_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# The improved placement has new wires, so repair once more
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Where rows are full the legalizer can push a driver beside a macro out of
+# reach. Such a driver goes back beside its pin and is legalized again, for
+# a few rounds, with a margin for the later stages.
+set limit [ord::microns_to_dbu [expr {$sram_reach - 10.0}]]
+for {set round 0} {$round < 4} {incr round} {
+    set far 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL"} {
+                continue
+            }
+            set driver [driver_iterm $net]
+            if {$driver eq "NULL" || ![dict exists $beside_macros [[$driver getInst] getName]]} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            set source [$driver getBBox]
+            set gap [expr {abs([$pin xMin] + [$pin xMax] - [$source xMin] - [$source xMax]) / 2
+                           + abs([$pin yMin] + [$pin yMax] - [$source yMin] - [$source yMax]) / 2}]
+            if {$gap > $limit} {
+                move_to [$driver getInst] [beside $macro [list $iterm] $distance]
+                incr far
+            }
+        }
+    }
+    puts [format "macro inputs  round %d: %d drivers put back beside their pins" $round $far]
+    if {$far == 0} {
+        break
+    }
+    detailed_placement
+}
+check_placement
+global_connect
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+file mkdir $place_dir
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > $place_dir/timing.rpt
+report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+    -format end > $place_dir/worst_endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $place_dir/electrical.rpt
+
+set summary [open $place_dir/timing_summary.txt w]
+puts $summary "Placed timing of $design at ss, 1.60 V, 100 C, func mode"
+set worst [sta::worst_slack -max]
+puts $summary [format "%-24s %10.3f ns" "worst slack" $worst]
+puts $summary [format "%-24s %10.3f ns" "WNS" [expr {min(0.0, $worst)}]]
+puts $summary [format "%-24s %10.3f ns" "TNS" [sta::total_negative_slack -max]]
+puts $summary ""
+close $summary
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end \
+    >> $place_dir/timing_summary.txt
+report_design_area
+
+# =============================================================================
+# Checkpoint
+# =============================================================================
+
+write_db $place_dir/$design.odb
+write_def $place_dir/$design.def

@@ -1,0 +1,152 @@
+# =============================================================================
+# settings.tcl
+# Layout settings of htt_tunnel, by stage
+# =============================================================================
+
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# =============================================================================
+# Inputs
+# =============================================================================
+
+set design         htt_tunnel
+set setup_dir      build/setup
+set netlist        [setting_from_env NETLIST build/synth/$design.v]
+set func_sdc       [setting_from_env FUNC_SDC constraints/func.sdc]
+set floorplan_dir  [setting_from_env FLOORPLAN_DIR build/floorplan]
+set place_dir      [setting_from_env PLACE_DIR build/place]
+
+# Views of the set-up
+source $setup_dir/kit.tcl
+set tech_lef       $kit(tech_lef)
+set cell_lefs      [concat $kit(cell_lef) $kit(macro_lef)]
+set slow_libs      [concat [list $kit(lib,slow)] $kit(macro_lib)]
+
+proc read_views {} {
+    foreach lef [concat [list $::tech_lef] $::cell_lefs] {
+        read_lef $lef
+    }
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}
+
+# Cells of a set-up list, one a line
+proc cell_list {file} {
+    set cells {}
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] ne "" && ![string match #* $line]} {
+            lappend cells [string trim $line]
+        }
+    }
+    close $channel
+    return $cells
+}
+
+# Wire values for estimates. The fitted layer values replace the
+# platform's once they exist.
+set layer_rc       flow/layer_rc.tcl
+proc set_wire_values {} {
+    if {[file exists $::layer_rc]} {
+        source $::layer_rc
+    } else {
+        source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    }
+}
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# Outline in microns, about 1.6:1, fixed at 56% utilization at RTL freeze
+set die_width      2830.0
+set die_height     1770.0
+set core_margin    5.0
+set site           unithd
+
+# Macros as buffer.index, columns from the west and rows from the north
+set macro_columns {
+    {a.0   a.1   a.2 }
+    {a.3   b.3   br.3}
+    {br.0  br.1  br.2}
+    {b.0   b.1   b.2 }
+}
+set macro_halo     10.0
+set macro_channel  40.0
+
+# Top edges sit 0.8 um above a multiple of the router's 6.9 um grid cell,
+# an offset that has routed on sky130 where others overflowed.
+set macro_top_step    6.9
+set macro_top_offset  0.8
+
+# Soft blockages over the lower end of each vertical channel, where wires
+# between the south band and the macros fan out
+set mouth_height   120.0
+set mouth_depth    20.0
+
+# Taps
+set tap_distance   14.0
+
+# Pins
+set south_groups   {a_rx_ a_tx_ br_in_ br_out_ b_tx_ b_rx_}
+set south_layer    met2
+set south_pin_size {0.28 1.0}
+set west_groups    {clk pclk rst_n presetn apb_ scan_en test_mode scan_in scan_out}
+set west_layer     met3
+set west_pin_size  {1.0 0.3}
+set pin_corner     60.0
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+set power_net      VPWR
+set ground_net     VGND
+set rail_width     0.48
+set met4_width     1.6
+set met4_pitch     27.14
+set met4_offset    13.57
+set met5_width     1.6
+set met5_pitch     27.2
+set met5_offset    13.6
+set feed_length    4.0
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set scan_chains         16
+set scan_lockup         sky130_fd_sc_hd__dlxtn_1
+set scan_port_gate      sky130_fd_sc_hd__and2_1
+set scan_buffer         sky130_fd_sc_hd__buf_4
+set scan_enable_fanout  24
+
+# Synchronizer flops by the names of their wrapper instances
+set sync_patterns       {*_sync.* *_reset.*}
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+set signal_layers  $kit(min_routing_layer)-$kit(max_routing_layer)
+set clock_layers   met3-$kit(max_routing_layer)
+set place_density  0.62
+
+# Density cap in percent for global placement above the south macro row
+set upper_density  45.0
+
+# Clock cells wait for the tree and delay cells for hold repair
+set dont_use_cells [concat [cell_list $kit(dont_use)] [cell_list $kit(clock_cells)] \
+                        [cell_list $kit(hold_cells)]]
+
+# Registers beside the macros. Drivers aim well inside the reach, because
+# the legalizer still moves them.
+set sram_reach     50.0
+set sram_buffer    sky130_fd_sc_hd__buf_4
+set sram_pull      6.0

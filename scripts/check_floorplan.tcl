@@ -1,0 +1,608 @@
+# =============================================================================
+# check_floorplan.tcl
+# Placed design held to the floorplan and scan targets
+# =============================================================================
+
+source flow/settings.tcl
+
+set layout_def [setting_from_env LAYOUT_DEF $place_dir/$design.def]
+set chain_list [setting_from_env CHAIN_LIST [file dirname $layout_def]/scan_chains.txt]
+
+# =============================================================================
+# Targets
+# =============================================================================
+
+# Utilization moves with every repair, so it is held to two points
+set target_utilization  56.0
+set utilization_slack   2.0
+set target_aspect       1.6
+set aspect_slack        0.05
+set max_area_mm2        7.0
+set min_halo            10.0
+set min_channel         40.0
+set row_allowance       3.0
+set max_sram_reach      50.0
+set top_signal_layer    met4
+set supply_layers       {met1 met4 met5}
+set chain_count         16
+set chain_spread        0.02
+set south_order         {a_rx_ a_tx_ br_in_ br_out_ b_tx_ b_rx_}
+set west_prefixes       {clk pclk rst_n presetn apb_ scan_en test_mode scan_in scan_out}
+set macro_orients       {R0 MX MY R180}
+
+# =============================================================================
+# Reporting
+# =============================================================================
+
+set failures 0
+
+proc result {passed name text} {
+    if {!$passed} {
+        incr ::failures
+    }
+    puts [format "%-4s  %-18s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $text]
+}
+
+proc um {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDefUnits]}]
+}
+
+# A check that cannot run counts as failed
+proc run_check {name body} {
+    if {[catch {uplevel 1 $body} message]} {
+        result 0 $name "could not run: $message"
+    }
+}
+
+foreach lef [concat [list $tech_lef] $cell_lefs] {
+    read_lef $lef
+}
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_def $layout_def
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    } else {
+        lappend cells $inst
+    }
+}
+
+proc overlap {a_low a_high b_low b_high} {
+    return [expr {max(0, min($a_high, $b_high) - max($a_low, $b_low))}]
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# =============================================================================
+# Settings
+# =============================================================================
+
+run_check settings {
+    set top [lindex [split $signal_layers -] end]
+    set top_number [[[$block getTech] findLayer $top] getRoutingLevel]
+    set limit_number [[[$block getTech] findLayer $top_signal_layer] getRoutingLevel]
+    set passed [expr {$top_number <= $limit_number && $macro_halo >= $min_halo
+                      && $macro_channel >= $min_channel && $sram_reach <= $max_sram_reach
+                      && $scan_chains == $chain_count}]
+    result $passed settings "signals $signal_layers, halo $macro_halo um, channel $macro_channel um, reach $sram_reach um, $scan_chains chains"
+}
+
+# =============================================================================
+# Outline and utilization
+# =============================================================================
+
+run_check outline {
+    set width [um [$die dx]]
+    set height [um [$die dy]]
+    set aspect [expr {$width / $height}]
+    set area [expr {$width * $height / 1e6}]
+    result [expr {abs($aspect - $target_aspect) <= $aspect_slack && $area <= $max_area_mm2}] outline \
+        [format "%.1f x %.1f um, %.3f:1, %.2f mm2 (target %.2f:1, at most %.1f mm2)" \
+             $width $height $aspect $area $target_aspect $max_area_mm2]
+}
+
+run_check utilization {
+    set cell_area 0.0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* [$master getType]]} {
+            continue
+        }
+        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set free [expr {[um [$core dx]] * [um [$core dy]]}]
+    set halo_dbu [expr {round($min_halo * [$block getDefUnits])}]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set dx [overlap [expr {[$box xMin] - $halo_dbu}] [expr {[$box xMax] + $halo_dbu}] [$core xMin] [$core xMax]]
+        set dy [overlap [expr {[$box yMin] - $halo_dbu}] [expr {[$box yMax] + $halo_dbu}] [$core yMin] [$core yMax]]
+        set free [expr {$free - [um $dx] * [um $dy]}]
+    }
+    set utilization [expr {100.0 * $cell_area / $free}]
+    result [expr {abs($utilization - $target_utilization) <= $utilization_slack}] utilization \
+        [format "%.1f %% (%.3f mm2 of cells over %.3f mm2 outside macros and halos; target %.0f +/- %.0f %%)" \
+             $utilization [expr {$cell_area / 1e6}] [expr {$free / 1e6}] $target_utilization $utilization_slack]
+}
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+# Ports of a prefix with their pin centres, bit 0 first
+proc pins_with_prefix {prefix} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[string match $prefix* $name] && [$bterm getSigType] ni {POWER GROUND}} {
+            set pins [$bterm getBPins]
+            if {[llength $pins] == 0} {
+                error "port $name has no pin"
+            }
+            lappend found [list $name {*}[centre [[lindex $pins 0] getBBox]]]
+        }
+    }
+    return [lsort -dictionary -index 0 $found]
+}
+
+run_check pin_sides {
+    set misplaced {}
+    set counted 0
+    foreach prefix $south_order {
+        foreach pin [pins_with_prefix $prefix] {
+            incr counted
+            if {[lindex $pin 2] - [$die yMin] > [$block getDefUnits]} {
+                lappend misplaced [lindex $pin 0]
+            }
+        }
+    }
+    foreach prefix $west_prefixes {
+        foreach pin [pins_with_prefix $prefix] {
+            incr counted
+            if {[lindex $pin 1] - [$die xMin] > [$block getDefUnits]} {
+                lappend misplaced [lindex $pin 0]
+            }
+        }
+    }
+    set signal_ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signal_ports
+        }
+    }
+    result [expr {[llength $misplaced] == 0 && $counted == $signal_ports}] pin_sides \
+        "$counted of $signal_ports ports in the south and west groups, [llength $misplaced] off their edge [lrange $misplaced 0 4]"
+}
+
+run_check pin_order {
+    set faults {}
+    set previous_east ""
+    foreach prefix $south_order {
+        set pins [pins_with_prefix $prefix]
+        set xs [lmap pin $pins {lindex $pin 1}]
+        set west [tcl::mathfunc::min {*}$xs]
+        set east [tcl::mathfunc::max {*}$xs]
+        if {$previous_east ne "" && $west <= $previous_east} {
+            lappend faults "$prefix overlaps the group to its west"
+        }
+        set previous_east $east
+        set last_bus ""
+        foreach pin $pins {
+            lassign $pin name x
+            if {[regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit]} {
+                if {$bus eq $last_bus && $x <= $last_x} {
+                    lappend faults "$name lies west of bit [expr {$bit - 1}]"
+                }
+                set last_bus $bus
+                set last_x $x
+            }
+        }
+    }
+    result [expr {[llength $faults] == 0}] pin_order \
+        "south groups [join $south_order { }] from the west, bit 0 westmost; [llength $faults] faults [lrange $faults 0 2]"
+}
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+run_check macro_orient {
+    set faults {}
+    foreach macro $macros {
+        if {[$macro getOrient] ni $macro_orients} {
+            lappend faults "[$macro getName] [$macro getOrient]"
+        }
+    }
+    # Neighbours across a channel differ in the mirror that faces it
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set orient [$macro getOrient]
+        set east ""
+        set north ""
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[overlap [$box yMin] [$box yMax] [$other_box yMin] [$other_box yMax]] > 0
+                && [$other_box xMin] >= [$box xMax]
+                && ($east eq "" || [$other_box xMin] < [[$east getBBox] xMin])} {
+                set east $other
+            }
+            if {[overlap [$box xMin] [$box xMax] [$other_box xMin] [$other_box xMax]] > 0
+                && [$other_box yMin] >= [$box yMax]
+                && ($north eq "" || [$other_box yMin] < [[$north getBBox] yMin])} {
+                set north $other
+            }
+        }
+        if {$east ne "" && ([$east getOrient] in {MY R180}) == ($orient in {MY R180})} {
+            lappend faults "[$macro getName] and [$east getName] share no face"
+        }
+        if {$north ne "" && ([$north getOrient] in {MX R180}) == ($orient in {MX R180})} {
+            lappend faults "[$macro getName] and [$north getName] share no face"
+        }
+    }
+    result [expr {[llength $faults] == 0 && [llength $macros] > 0}] macro_orient \
+        "[llength $macros] macros in $macro_orients, neighbours alternating; [llength $faults] faults [lrange $faults 0 1]"
+}
+
+# Each face needs rows over its whole length and the channel width, and a
+# gap to the die edge. Rows start on whole sites and rows, so the channel
+# may begin up to one row beyond the halo.
+run_check macro_channels {
+    set faults {}
+    set narrowest ""
+    set dbu [$block getDefUnits]
+    set halo_dbu [expr {round($min_halo * $dbu)}]
+    set channel_dbu [expr {round($min_channel * $dbu)}]
+    set rows [lmap row [$block getRows] {$row getBBox}]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        if {[$box xMin] <= [$die xMin] || [$box yMin] <= [$die yMin]
+            || [$box xMax] >= [$die xMax] || [$box yMax] >= [$die yMax]} {
+            lappend faults "[$macro getName] flush with the die edge"
+        }
+        set inner [expr {$halo_dbu + $channel_dbu + round($row_allowance * $dbu)}]
+        set strips [list \
+            west  [expr {[$box xMin] - $inner}] [$box yMin] [expr {[$box xMin] - $halo_dbu}] [$box yMax] [$box getDY] \
+            east  [expr {[$box xMax] + $halo_dbu}] [$box yMin] [expr {[$box xMax] + $inner}] [$box yMax] [$box getDY] \
+            south [$box xMin] [expr {[$box yMin] - $inner}] [$box xMax] [expr {[$box yMin] - $halo_dbu}] [$box getDX] \
+            north [$box xMin] [expr {[$box yMax] + $halo_dbu}] [$box xMax] [expr {[$box yMax] + $inner}] [$box getDX]]
+        foreach {face x1 y1 x2 y2 length} $strips {
+            set covered 0.0
+            foreach row $rows {
+                set covered [expr {$covered + double([overlap $x1 $x2 [$row xMin] [$row xMax]])
+                                   * [overlap $y1 $y2 [$row yMin] [$row yMax]]}]
+            }
+            # Mean depth of rows over the face
+            set depth [expr {$covered / $length / $dbu}]
+            if {$narrowest eq "" || $depth < [lindex $narrowest 0]} {
+                set narrowest [list $depth "[$macro getName] $face"]
+            }
+            if {$depth < $min_channel - 0.005} {
+                lappend faults [format "%s %s %.2f um" [$macro getName] $face $depth]
+            }
+        }
+    }
+    result [expr {[llength $faults] == 0 && [llength $macros] > 0}] macro_channels \
+        [format "rows %.0f um deep beyond a %.0f um halo on every face; least %.2f um (%s); %d faults %s" \
+             $min_channel $min_halo [lindex $narrowest 0] [lindex $narrowest 1] \
+             [llength $faults] [lrange $faults 0 1]]
+}
+
+run_check macro_halos {
+    set intruders {}
+    set halo_dbu [expr {round($min_halo * [$block getDefUnits])}]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        foreach inst $cells {
+            set cell_box [$inst getBBox]
+            if {[overlap [expr {[$box xMin] - $halo_dbu}] [expr {[$box xMax] + $halo_dbu}] [$cell_box xMin] [$cell_box xMax]] > 0
+                && [overlap [expr {[$box yMin] - $halo_dbu}] [expr {[$box yMax] + $halo_dbu}] [$cell_box yMin] [$cell_box yMax]] > 0} {
+                lappend intruders [$inst getName]
+            }
+        }
+    }
+    result [expr {[llength $intruders] == 0}] macro_halos \
+        "[llength $intruders] cells within $min_halo um of a macro [lrange $intruders 0 2]"
+}
+
+run_check sram_drivers {
+    set worst 0.0
+    set worst_pin ""
+    set faults 0
+    set checked 0
+    set clock_pins 0
+    foreach macro $macros {
+        set clock_names {}
+        foreach lib_pin [get_lib_pins [[$macro getMaster] getName]/*] {
+            if {[get_property $lib_pin is_clock]} {
+                lappend clock_names [get_name $lib_pin]
+            }
+        }
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL"} {
+                continue
+            }
+            set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
+            if {[[$iterm getMTerm] getName] in $clock_names} {
+                incr clock_pins
+                continue
+            }
+            set driver [driver_iterm $net]
+            if {$driver eq "NULL"} {
+                incr faults
+                set worst_pin "$pin_name (no driver)"
+                set worst inf
+                continue
+            }
+            lassign [centre [$iterm getBBox]] x y
+            lassign [centre [$driver getBBox]] driver_x driver_y
+            set distance [um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+            incr checked
+            if {$distance > $max_sram_reach} {
+                incr faults
+            }
+            if {$worst ne "inf" && $distance > $worst} {
+                set worst $distance
+                set worst_pin "$pin_name from [[$driver getInst] getName]"
+            }
+        }
+    }
+    result [expr {$faults == 0 && $checked > 0}] sram_drivers \
+        [format "%d macro inputs, %d beyond %.0f um; farthest %s um (%s); %d clock pins left to the clock tree" \
+             $checked $faults $max_sram_reach $worst $worst_pin $clock_pins]
+}
+
+# =============================================================================
+# Layers
+# =============================================================================
+
+run_check layers {
+    set limit [[[$block getTech] findLayer $top_signal_layer] getRoutingLevel]
+    set faults {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getRoutingLevel] > $limit} {
+                    lappend faults "pin [$bterm getName]"
+                }
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} {
+                        continue
+                    }
+                    if {[[$box getTechLayer] getName] ni $supply_layers} {
+                        lappend faults "[$net getName] on [[$box getTechLayer] getName]"
+                    }
+                }
+            }
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            foreach shape [$wire getShapes] {
+                if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} {
+                    lappend faults "net [$net getName]"
+                    break
+                }
+            }
+        }
+    }
+    result [expr {[llength $faults] == 0}] layers \
+        "signals up to $top_signal_layer, supplies on $supply_layers; [llength $faults] faults [lrange $faults 0 2]"
+}
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+# Port at the root of a clock pin, through buffers, inverters and gates
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst getFirstInput]
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Buffers, and the gates that test_mode opens on the scan ports
+proc open_in_shift {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match *__buf_* $master]} {
+        return 1
+    }
+    set test_mode [[[ord::get_db_block] findBTerm test_mode] getNet]
+    if {[string match *__and2_* $master]} {
+        foreach pin {A B} {
+            if {[[$inst findITerm $pin] getNet] eq $test_mode} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# What a net feeds along a chain, through any buffers that repair put on
+# it: the next scan input or lockup latch, and whether it reaches a port
+proc chain_loads {net} {
+    set element NULL
+    set ports {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        lappend ports {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+        foreach iterm [$net getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set inst [$iterm getInst]
+            if {$pin eq "SCD" || ($pin eq "D" && [$inst findITerm GATE_N] ne "NULL")} {
+                set element $iterm
+            } elseif {[$iterm isInputSignal] && [open_in_shift $inst]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return [list $element $ports]
+}
+
+run_check scan_chains {
+    set faults {}
+    set lengths {}
+    set seen [dict create]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set scan_in [$block findBTerm "scan_in\[$chain\]"]
+        set scan_out [$block findBTerm "scan_out\[$chain\]"]
+        if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+            lappend faults "chain $chain has no ports"
+            lappend lengths 0
+            continue
+        }
+        set net [$scan_in getNet]
+        set length 0
+        set last ""
+        set last_clock ""
+        set latched 0
+        set complete 0
+        while {$net ne "NULL"} {
+            lassign [chain_loads $net] iterm ports
+            if {$iterm eq "NULL"} {
+                set complete [expr {"scan_out\[$chain\]" in $ports}]
+                break
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                set latched 1
+                set net [[$inst findITerm Q] getNet]
+                continue
+            }
+            if {[dict exists $seen $inst]} {
+                lappend faults "chain $chain loops at [$inst getName]"
+                break
+            }
+            dict set seen $inst $chain
+            set clock [clock_root [$inst findITerm CLK]]
+            if {$last_clock ne "" && $clock ne $last_clock && !$latched} {
+                lappend faults "chain $chain changes from $last_clock to $clock without a lockup at [$inst getName]"
+            }
+            set last_clock $clock
+            set latched 0
+            set last $inst
+            incr length
+            set net [[$inst findITerm Q] getNet]
+        }
+        if {!$complete} {
+            lappend faults "chain $chain broken after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+        } elseif {$last ne ""} {
+            foreach pattern $sync_patterns {
+                if {[string match $pattern [$last getName]]} {
+                    lappend faults "chain $chain ends on synchronizer [$last getName]"
+                }
+            }
+        }
+        lappend lengths $length
+    }
+    set scan_flops 0
+    foreach inst $cells {
+        if {[$inst findITerm SCD] ne "NULL"} {
+            incr scan_flops
+        }
+    }
+    if {[dict size $seen] != $scan_flops} {
+        lappend faults "[expr {$scan_flops - [dict size $seen]}] scan flops outside every chain"
+    }
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set mean [expr {double($scan_flops) / $chain_count}]
+    if {$longest - $shortest > max(2, $chain_spread * $mean)} {
+        lappend faults "lengths from $shortest to $longest"
+    }
+    if {[file exists $chain_list]} {
+        set listed {}
+        set list_file [open $chain_list]
+        foreach line [lrange [split [read $list_file] \n] 1 end] {
+            if {[llength $line] >= 4} {
+                lappend listed [lindex $line 3]
+            }
+        }
+        close $list_file
+        if {$listed ne $lengths} {
+            lappend faults "[file tail $chain_list] lists other lengths"
+        }
+    } else {
+        lappend faults "no chain list $chain_list"
+    }
+    result [expr {[llength $faults] == 0}] scan_chains \
+        "$chain_count chains of $shortest to $longest flops, $scan_flops scan flops; [llength $faults] faults [lrange $faults 0 2]"
+}
+
+# Every test enable reaches scan_en through buffers alone
+run_check scan_enable {
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set faults 0
+    set enables 0
+    foreach inst $cells {
+        set enable [$inst findITerm SCE]
+        if {$enable eq "NULL"} {
+            continue
+        }
+        incr enables
+        set net [$enable getNet]
+        while {$net ne "NULL" && $net ne $scan_enable} {
+            set driver [driver_iterm $net]
+            if {$driver eq "NULL" || ![string match *__buf_* [[[$driver getInst] getMaster] getName]]} {
+                set net NULL
+                break
+            }
+            set net [[[$driver getInst] getFirstInput] getNet]
+        }
+        if {$net eq "NULL"} {
+            incr faults
+        }
+    }
+    result [expr {$faults == 0 && $enables > 0}] scan_enable \
+        "$enables test enables, $faults not driven from scan_en through buffers"
+}
+
+if {$failures} {
+    puts "check_floorplan: $failures checks failed"
+    exit 1
+}
+puts "check_floorplan: all checks passed"
+exit 0
