@@ -1,0 +1,73 @@
+# ==============================================================================
+# htt_tunnel.toml
+# Sign-off configuration of the tunnel core
+# ==============================================================================
+
+include = "signoff/htt_tunnel.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/htt_tunnel.v"
+def   = "build/route/htt_tunnel.def"
+gds   = "build/route/htt_tunnel.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The run-time LEF copies carry antenna gate area on every input pin, which
+# the kit's LEFs lack.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/setup/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/setup/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name   = ["u_buf_*.u_sram_*.u_macro/addr0*", "u_buf_*.u_sram_*.u_macro/addr1*", "u_buf_*.u_sram_*.u_macro/wmask0*"]
+reason = "the SRAM views set a 0.04 ns transition limit that no kit cell meets at ss; the SDC limit holds these pins"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "outside resets, asserted at any time and released through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_regs.acknowledge"]
+reason = "four-phase handshake between the APB slave and the register block"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.request_address", "u_apb.request_data", "u_apb.request_write", "u_regs.acknowledge_data", "u_regs.acknowledge_error"]
+reason = "held steady while the handshake is up, and sampled after the synchronized request or acknowledge"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
