@@ -10,7 +10,7 @@ Abergele-HTT tunnel core: interface
 The tunnel core (``htt_tunnel``) joins two 16-bit HyperTransport links, side A
 and side B, and the chip's PCI-X bridge. This document gives what is seen at
 every port and register, fully enough to verify the core from. All timing is
-in cycles of ``clk`` unless ``pclk`` is named. ``D`` is the queue depth, 20 in
+in cycles of ``clk`` unless ``pclk`` is named. ``D`` is the queue depth, 23 in
 this release.
 
 1. Ports
@@ -217,8 +217,11 @@ between packets of different sources is free, apart from arbitration
 ---------------------------------------
 
 A write forwarded without contention, with a credit at hand, leaves its control
-beat on the transmit port 6 cycles after its control beat arrived (the limit is
-8). Its data beats follow back to back.
+beat on the transmit port 6 cycles after its control beat arrived when the
+port's grant is parked on the packet's source, and 7 cycles when it is parked
+on the port's other source (the limit is 8). Its data beats follow back to
+back. After reset each grant is parked on the port's first source (plan,
+section 4).
 
 Each port that the offered load saturates carries one 64-byte write every 5
 cycles, as long as the credit round trip of each virtual channel stays under
@@ -268,7 +271,9 @@ effect while any of the following holds:
 - a non-posted request sent to ``br_in`` has not yet had a response from
   ``br_out`` sent on to the host side.
 
-``STATUS`` shows each condition.
+``STATUS`` shows each condition. The count behind the last condition falls
+only when a response from ``br_out`` is sent on, so a bridge response that is
+dropped leaves the guard set until ``rst_n``.
 
 6. Resets
 =========

@@ -92,8 +92,8 @@ module                        instances                    function
 ``htt_order``                 one in each ``htt_queue``    PassPW matrix, age matrices, pick
 ``htt_tx``                    ``u_tx_a``, ``u_tx_b``,      credit counters, two-source grant, output register
                               ``u_tx_br``
-``htt_databuf``               ``u_buf_a``, ``u_buf_b``,    four SRAMs and the registers beside them
-                              ``u_buf_br``
+``htt_databuf``               ``u_buf_a``, ``u_buf_b``     four 512x32 SRAMs and the registers beside them
+``htt_databuf_br``            ``u_buf_br``                 four 256x32 SRAMs and the registers beside them
 ``htt_sram_512x32``           8                            SRAM wrapper
 ``htt_sram_256x32``           4                            SRAM wrapper
 ``htt_tags``                  ``u_tags``                   64 source tags over the bridge's two UnitIDs
@@ -157,9 +157,12 @@ pending entry for the same destination.
 
 Each queue registers one request flag for each of its two destinations:
 
-``REQ[d]`` = some entry for destination d is pending with a clear wait row (for
-a bridge non-posted request, with a free tag of its UnitID), or is being written
-in this cycle with a clear wait row.
+``REQ[d]`` is set when the head of some channel for destination d will be
+eligible in the next cycle: pending, with a clear wait row and, for a bridge
+non-posted request, a free tag of its UnitID. An entry being written in this
+cycle counts with the wait row that it is written with. A younger entry that
+could pass a blocked head does not set the flag, so it never holds a grant
+that cannot be used.
 
 Each transmit unit holds a grant register (source, valid, channel mask) and a
 credit counter for each channel. The channel mask is registered every cycle as
@@ -210,7 +213,57 @@ it, and no control beat leaves without a credit.
 The pick reads the registered matrices, pending bits, grants and credits, and
 its result clears a column of ``W`` and the ``pending`` bit in the same cycle.
 This is a one-cycle loop across all ``3 D`` entries of a source, and the
-longest logic path of the queue.
+longest logic path of the queue. It was placed at ss before and after setup
+repair (runs table, runs 2 to 6): the loop missed by 1.5 ns as synthesized and
+met with 0.9 ns to spare after repair at placement, so it stays one cycle.
+
+5.5 Implementation
+------------------
+
+The age state is kept as one row for each entry: row i marks the older pending
+entries of the same channel that go to the same destination. A row is loaded
+when its entry is written, without any entry picked in that cycle, and a pick
+clears its column, as for the wait rows. An entry is the head of its channel
+for its destination when its row is clear. Wait and age rows have no reset,
+because a row is loaded whole whenever its entry is written. The round robin
+over channels is kept for each destination, posted first after reset; when
+both destinations could go in one cycle, the queue takes the one that it did
+not pick last.
+
+The receive unit starts the tag lookup in cycle 1 for every header, and the tag
+tracker registers the hit and the recorded bridge tag, so cycle 2 sees only
+registers. A free in the same cycle for the same tag makes the lookup miss, so
+a second response to one tag is dropped. A response that misses its lookup
+loads an entry's payload but never sets its valid bit, and its data beats go
+to that free entry's lines, which nothing reads. Packets with an unknown
+command, and bridge packets that fail the UnitID or non-posted-write check,
+get no entry and write no data. The credit of a dropped packet is returned two
+cycles after its header.
+
+The consume message (channel and number of beats) is registered at the pick in
+cycle t. The header is read from the entry in cycle t+1 and registered, and the
+transmit unit loads it at the end of cycle t+2, so it is on the pins in cycle
+t+3. A bridge non-posted request takes the tag offered at the pick. An entry
+with data is released, and its credit counted, at the end of cycle t+b, when
+the macro latches its last line address; an entry without data is released in
+cycle t+1. Each channel has a counter of credits owed, which starts at D and
+pulses once a cycle from 16 cycles after reset.
+
+The tag tracker recomputes its offer (lowest free tag, a tag free, two or more
+free) every cycle from the next state of its outstanding bits. A pick's tag is
+recorded a cycle after the pick, and in that cycle a UnitID counts as having a
+free tag only if two or more were free, so the last tag is never given out
+twice. A tag freed in cycle t is offered from cycle t+2.
+
+After reset each grant is valid on source 0. While a packet's beats are still
+going out, the grant is held invalid until the end of cycle t+b. A holder's
+stall is counted only while the grant is valid, both request flags are set and
+no consume is seen; on the fourth such cycle the grant is cleared for a cycle
+and then moved to the other source.
+
+Read data is captured beside the macros only in the cycle after a read. The
+bridge's buffer is a module of its own (``htt_databuf_br``), so that every
+macro keeps the name ``u_buf_*.u_sram_N.u_macro``.
 
 6. Memories
 ===========
@@ -225,8 +278,8 @@ buffer holds posted entries at lines 0 to ``4 D - 1`` and response entries at
 ======================  ============================================  ======  ===========
 buffer                  macros                                        lines   lines used
 ======================  ============================================  ======  ===========
-``u_buf_a``, ``u_buf_b``  4 x ``sky130_sram_2kbyte_1rw1r_32x512_8``   512     12 D = 240
-``u_buf_br``            4 x ``sky130_sram_1kbyte_1rw1r_32x256_8``     256     8 D = 160
+``u_buf_a``, ``u_buf_b``  4 x ``sky130_sram_2kbyte_1rw1r_32x512_8``   512     12 D = 276
+``u_buf_br``            4 x ``sky130_sram_1kbyte_1rw1r_32x256_8``     256     8 D = 184
 ======================  ============================================  ======  ===========
 
 The bridge's buffer bounds D at 32.
@@ -272,27 +325,38 @@ cycle k + 1 and read at the end of cycle k + 3, two cycles after its write.
 Full rate needs the credit round trip of a channel to stay under ``5 D``
 cycles, since a saturated port uses one entry every 5 cycles. The buffer lines
 bound D at 32 on the bridge side (``8 D <= 256``) and at 42 on the link sides
-(``12 D <= 512``). The planned depth is 20 (a round trip of up to 99 cycles),
-and the accepted range 8 to 24. Trial synthesis sets D within that range to
-bring the placed cell count nearest 86,000 (section 11).
+(``12 D <= 512``). The accepted range is 8 to 24, and D is set within it to
+bring the placed cell count nearest 86,000. The following table gives the
+trial counts (runs table, runs 1 and 6).
+
+=====  =================  =============  ==================
+D      synthesized cells  placed cells   flops
+=====  =================  =============  ==================
+20     62,077             72,800         23,224
+23     71,857             84,484         27,071
+24     75,339             about 88,500   28,410
+=====  =================  =============  ==================
+
+D = 23 comes nearest, and is the depth of this release. It allows a credit
+round trip of up to 114 cycles at full rate.
 
 8.2 Flops
 ---------
 
-At D = 20 the queues hold most of the flops. The following table counts them
-for one source.
+The queues hold most of the flops. The following table counts them for one
+source at D = 23.
 
 ==========================  ==============  ======
 item                        formula         flops
 ==========================  ==============  ======
-control packets             ``3 D x 64``    3,840
-destination, beats, state   ``3 D x 6``     360
-wait matrix                 ``2 D x D``     800
-age matrices                ``3 D (D-1)``   1,140
+control packets             ``3 D x 64``    4,416
+destination, beats, state   ``3 D x 6``     414
+wait matrix                 ``2 D x D``     1,058
+age rows                    ``3 D x D``     1,587
 ==========================  ==============  ======
 
-Three sources hold about 18,400 flops, and the rest of the core (input,
-output and crossing registers, tags, windows, registers) about 5,000.
+Three sources hold about 22,400 flops, and the rest of the core (input,
+output and crossing registers, tags, windows, registers) about 4,700.
 
 8.3 Timing budgets
 ------------------
