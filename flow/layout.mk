@@ -40,7 +40,7 @@ $(PLACE_DIR)/inputs.sha: STAGE_INPUTS = $(FLOORPLAN_DIR)/inputs.sha flow/setting
     flow/scan_stitch.tcl $(FUNC_SDC) constraints/common.sdc $(wildcard flow/layer_rc.tcl)
 
 $(PLACE_DIR)/htt_tunnel.odb: $(PLACE_DIR)/inputs.sha
-	rm -f $@ $(PLACE_DIR)/htt_tunnel.def $(PLACE_DIR)/scan_chains.txt
+	rm -f $@ $(PLACE_DIR)/htt_tunnel.def $(PLACE_DIR)/htt_tunnel.v $(PLACE_DIR)/scan_chains.txt
 	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
 	LAYOUT_DEF=$(PLACE_DIR)/htt_tunnel.def LAYOUT_PICTURE=$(PLACE_DIR)/htt_tunnel.png \
 	    $(PICTURE_RUN) > $(PLACE_DIR)/picture.log 2>&1

@@ -90,6 +90,7 @@ set moved 0
 set buffered 0
 set captures 0
 set beside_macros [dict create]
+set sram_drivers {}
 foreach macro [$block getInsts] {
     set master [$macro getMaster]
     if {![$master isBlock]} {
@@ -131,6 +132,7 @@ foreach macro [$block getInsts] {
             if {[$driver_inst findITerm CLK] ne "NULL" || [string match *__buf_* $driver_name]} {
                 move_to $driver_inst $point
                 dict set beside_macros [$driver_inst getName] 1
+                lappend sram_drivers [sta::db_inst_to_sta $driver_inst] [sta::db_net_to_sta $net]
                 incr moved
                 continue
             }
@@ -145,11 +147,17 @@ foreach macro [$block getInsts] {
         [output_iterm $buffer] connect $local_net
         move_to $buffer $point
         dict set beside_macros [$buffer getName] 1
+        lappend sram_drivers [sta::db_inst_to_sta $buffer] [sta::db_net_to_sta $local_net]
     }
 }
 puts [format "macro inputs  %5d drivers moved beside their pins, %5d buffers added" $moved $buffered]
 puts [format "macro outputs %5d capture registers moved beside their pins" $captures]
 global_connect
+
+# Setup repair would replace these drivers with buffers of its own far
+# from the pins. They and their nets into the macros are kept; the nets
+# that feed them stay free for repair.
+set_dont_touch $sram_drivers
 
 # =============================================================================
 # Repair and legalization
@@ -160,7 +168,7 @@ repair_design
 detailed_placement
 
 # improve_placement would pull the cells beside the macros back toward
-# their other pins, so they stay put meanwhile. Repair may have removed some.
+# their other pins, so they stay put meanwhile.
 set held {}
 foreach name [dict keys $beside_macros] {
     set inst [$block findInst $name]
@@ -175,6 +183,17 @@ foreach inst $held {
 }
 
 # The improved placement has new wires, so repair once more
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Setup repair on the placed wires
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
+
+# Setup repair leaves some slew and load limits broken on nets it has
+# unbuffered, so the limits are repaired once more.
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -248,3 +267,17 @@ report_design_area
 
 write_db $place_dir/$design.odb
 write_def $place_dir/$design.def
+
+# Netlist for the equivalence check, without the cells that have supply
+# pins alone (taps, decap, fill)
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set signals [lsearch -all -inline -not -regexp [lmap mterm [$master getMTerms] {$mterm getSigType}] \
+                         {^(POWER|GROUND)$}]
+        if {[llength $signals] == 0} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $place_dir/$design.v

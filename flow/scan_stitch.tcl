@@ -188,10 +188,13 @@ proc port_gate {name input beside} {
     lassign [location $beside] x y
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
+    lappend ::scan_kept_cells $gate
     return $output
 }
 
 set lockup_master [[ord::get_db] findMaster $scan_lockup]
+set scan_kept_cells {}
+set scan_kept_nets {}
 set summary {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lindex $chains $chain]
@@ -218,6 +221,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             lassign [dict get $locations $from] x y
             $latch setLocation $x $y
             $latch setPlacementStatus PLACED
+            lappend scan_kept_cells $latch
             incr lockups
             lappend clocks $to_clock
         }
@@ -293,6 +297,8 @@ proc buffer_level {loads level} {
         }
         $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
         $buffer setPlacementStatus PLACED
+        lappend ::scan_kept_cells $buffer
+        lappend ::scan_kept_nets $net
         lappend drivers [$buffer getFirstInput]
     }
     return $drivers
@@ -307,7 +313,20 @@ while {[llength $loads] > $scan_enable_fanout} {
 foreach iterm $loads {
     $iterm connect $scan_enable
 }
+lappend scan_kept_nets $scan_enable
 puts [format "scan enable  %6d pins, %d levels of %s" [llength $enables] $level $scan_buffer]
+
+# =============================================================================
+# Scan cells kept through repair
+# =============================================================================
+
+# Setup repair takes out the enable tree's buffers and puts in its own, and
+# rebuilds the port gates, after which the chains can no longer be traced
+# to their gates. The tree, the gates and the lockups stay as stitched.
+set_dont_touch [concat [lmap inst $scan_kept_cells {sta::db_inst_to_sta $inst}] \
+                    [lmap net $scan_kept_nets {sta::db_net_to_sta $net}]]
+puts [format "scan kept    %6d cells and %d nets of the enable tree, port gates and lockups" \
+          [llength $scan_kept_cells] [llength $scan_kept_nets]]
 
 # =============================================================================
 # Chain list

@@ -65,8 +65,8 @@ proc set_wire_values {} {
 # =============================================================================
 
 # Outline in microns, about 1.6:1, fixed at 56% utilization at RTL freeze
-set die_width      2830.0
-set die_height     1770.0
+set die_width      2912.0
+set die_height     1820.0
 set core_margin    5.0
 set site           unithd
 
@@ -140,6 +140,9 @@ set place_density  0.62
 
 # Density cap in percent for global placement above the south macro row
 set upper_density  45.0
+
+# Setup repair at placement aims a little past zero for later stages
+set place_setup_margin 0.1
 
 # Clock cells wait for the tree and delay cells for hold repair
 set dont_use_cells [concat [cell_list $kit(dont_use)] [cell_list $kit(clock_cells)] \

@@ -442,16 +442,81 @@ proc clock_root {iterm} {
     return ""
 }
 
-# Buffers, and the gates that test_mode opens on the scan ports
-proc open_in_shift {inst} {
+# Sense of a cell by its Liberty function: 1 for a buffer, -1 for an
+# inverter, 0 for any other cell
+set senses [dict create]
+proc sense {inst} {
     set master [[$inst getMaster] getName]
-    if {[string match *__buf_* $master]} {
-        return 1
+    if {![dict exists $::senses $master]} {
+        set value 0
+        set cell [get_lib_cells -quiet */$master]
+        if {[llength $cell] == 1} {
+            if {[get_property $cell is_buffer]} {
+                set value 1
+            } elseif {[get_property $cell is_inverter]} {
+                set value -1
+            }
+        }
+        dict set ::senses $master $value
+    }
+    return [dict get $::senses $master]
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Inversions from a source net to a net, through buffers and inverters
+# alone; -1 where the net does not come from the source that way
+proc inversions_from {source net} {
+    set inversions 0
+    set steps 0
+    while {$net ne $source} {
+        if {$net eq "NULL" || [incr steps] > 1000} {
+            return -1
+        }
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} {
+            return -1
+        }
+        set inst [$driver getInst]
+        switch -- [sense $inst] {
+            1  {}
+            -1 {incr inversions}
+            default {
+                return -1
+            }
+        }
+        set net [input_net $inst]
+    }
+    return $inversions
+}
+
+# A gate on a scan port is open in shift mode where its other input is
+# test_mode through an even number of inversions
+proc port_gate {inst iterm} {
+    if {![string match *__and2_* [[$inst getMaster] getName]]} {
+        return 0
     }
     set test_mode [[[ord::get_db_block] findBTerm test_mode] getNet]
-    if {[string match *__and2_* $master]} {
-        foreach pin {A B} {
-            if {[[$inst findITerm $pin] getNet] eq $test_mode} {
+    foreach other [$inst getITerms] {
+        if {$other ne $iterm && [$other isInputSignal] && [$other getNet] ne "NULL"} {
+            set inversions [inversions_from $test_mode [$other getNet]]
+            if {$inversions >= 0 && $inversions % 2 == 0} {
                 return 1
             }
         }
@@ -459,33 +524,72 @@ proc open_in_shift {inst} {
     return 0
 }
 
-# What a net feeds along a chain, through any buffers that repair put on
-# it: the next scan input or lockup latch, and whether it reaches a port
-proc chain_loads {net} {
-    set element NULL
-    set ports {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        lappend ports {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+# Ends that a flop's outputs reach through buffers, inverters and open port
+# gates: the next scan input, a lockup latch or a scan output, each with
+# the inversions and port gates on the way. Q_N starts with one inversion.
+# Functional outputs are no ends, since a flop may drive a port too.
+proc scan_reach {starts} {
+    set ends {}
+    set queue $starts
+    set visited [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net inversions gates
+        if {$net eq "NULL" || [dict exists $visited $net]} {
+            continue
+        }
+        dict set visited $net 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                lappend ends [list port [$bterm getName] $inversions $gates]
+            }
+        }
         foreach iterm [$net getITerms] {
-            set pin [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
             set inst [$iterm getInst]
-            if {$pin eq "SCD" || ($pin eq "D" && [$inst findITerm GATE_N] ne "NULL")} {
-                set element $iterm
-            } elseif {[$iterm isInputSignal] && [open_in_shift $inst]} {
-                lappend nets [[$inst findITerm X] getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend ends [list flop $iterm $inversions $gates]
+                continue
+            }
+            if {$pin eq "D" && [$inst findITerm GATE_N] ne "NULL"} {
+                lappend ends [list latch $iterm $inversions $gates]
+                continue
+            }
+            set step [sense $inst]
+            if {$step != 0} {
+                lappend queue [list [output_net $inst] [expr {$inversions + ($step < 0)}] $gates]
+            } elseif {[port_gate $inst $iterm]} {
+                lappend queue [list [output_net $inst] $inversions [expr {$gates + 1}]]
             }
         }
     }
-    return [list $element $ports]
+    return $ends
 }
 
+proc flop_outputs {inst} {
+    set starts {}
+    foreach {pin inversions} {Q 0 Q_N 1} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend starts [list [$iterm getNet] $inversions 0]
+        }
+    }
+    return $starts
+}
+
+# Each chain runs from scan_in through one port gate to its first flop,
+# from flop to flop through buffers, inverter pairs and lockup latches, and
+# from its last flop through one port gate to scan_out. Every step must
+# reach exactly one end without inverting the data.
 run_check scan_chains {
     set faults {}
     set lengths {}
     set seen [dict create]
+    set latches [dict create]
+    set through_inverters 0
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -494,22 +598,50 @@ run_check scan_chains {
             lappend lengths 0
             continue
         }
-        set net [$scan_in getNet]
+        set starts [list [list [$scan_in getNet] 0 0]]
+        set from "scan_in"
         set length 0
         set last ""
         set last_clock ""
         set latched 0
         set complete 0
-        while {$net ne "NULL"} {
-            lassign [chain_loads $net] iterm ports
-            if {$iterm eq "NULL"} {
-                set complete [expr {"scan_out\[$chain\]" in $ports}]
+        while 1 {
+            set ends [scan_reach $starts]
+            if {[llength $ends] != 1} {
+                set problem [expr {[llength $ends] ? "forks into [llength $ends] ends" : "is broken"}]
+                lappend faults "chain $chain $problem after $from"
                 break
             }
-            set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "D"} {
+            lassign [lindex $ends 0] kind end inversions gates
+            set wanted_gates [expr {$from eq "scan_in" || $kind eq "port" ? 1 : 0}]
+            if {$inversions % 2} {
+                lappend faults "chain $chain inverts after $from ($inversions inversions)"
+            } elseif {$inversions} {
+                incr through_inverters
+            }
+            if {$gates != $wanted_gates} {
+                lappend faults "chain $chain passes $gates port gates after $from"
+            }
+            if {$kind eq "port"} {
+                if {$end ne "scan_out\[$chain\]"} {
+                    lappend faults "chain $chain ends on $end"
+                }
+                if {$last eq ""} {
+                    lappend faults "chain $chain holds no flop"
+                }
+                set complete 1
+                break
+            }
+            set inst [$end getInst]
+            if {$kind eq "latch"} {
+                if {[dict exists $latches $inst]} {
+                    lappend faults "chain $chain loops at [$inst getName]"
+                    break
+                }
+                dict set latches $inst $chain
                 set latched 1
-                set net [[$inst findITerm Q] getNet]
+                set from [$inst getName]
+                set starts [list [list [[$inst findITerm Q] getNet] 0 0]]
                 continue
             }
             if {[dict exists $seen $inst]} {
@@ -524,12 +656,11 @@ run_check scan_chains {
             set last_clock $clock
             set latched 0
             set last $inst
+            set from [$inst getName]
             incr length
-            set net [[$inst findITerm Q] getNet]
+            set starts [flop_outputs $inst]
         }
-        if {!$complete} {
-            lappend faults "chain $chain broken after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
-        } elseif {$last ne ""} {
+        if {$complete && $last ne ""} {
             foreach pattern $sync_patterns {
                 if {[string match $pattern [$last getName]]} {
                     lappend faults "chain $chain ends on synchronizer [$last getName]"
@@ -569,35 +700,33 @@ run_check scan_chains {
         lappend faults "no chain list $chain_list"
     }
     result [expr {[llength $faults] == 0}] scan_chains \
-        "$chain_count chains of $shortest to $longest flops, $scan_flops scan flops; [llength $faults] faults [lrange $faults 0 2]"
+        "$chain_count chains of $shortest to $longest flops, $scan_flops scan flops, $through_inverters steps through inverter pairs; [llength $faults] faults [lrange $faults 0 2]"
 }
 
-# Every test enable reaches scan_en through buffers alone
+# Every test enable comes from scan_en through buffers and inverter pairs
 run_check scan_enable {
     set scan_enable [[$block findBTerm scan_en] getNet]
-    set faults 0
+    set broken 0
+    set inverted 0
     set enables 0
+    set example ""
     foreach inst $cells {
         set enable [$inst findITerm SCE]
         if {$enable eq "NULL"} {
             continue
         }
         incr enables
-        set net [$enable getNet]
-        while {$net ne "NULL" && $net ne $scan_enable} {
-            set driver [driver_iterm $net]
-            if {$driver eq "NULL" || ![string match *__buf_* [[[$driver getInst] getMaster] getName]]} {
-                set net NULL
-                break
-            }
-            set net [[[$driver getInst] getFirstInput] getNet]
-        }
-        if {$net eq "NULL"} {
-            incr faults
+        set inversions [inversions_from $scan_enable [$enable getNet]]
+        if {$inversions < 0} {
+            incr broken
+            set example [$inst getName]
+        } elseif {$inversions % 2} {
+            incr inverted
+            set example [$inst getName]
         }
     }
-    result [expr {$faults == 0 && $enables > 0}] scan_enable \
-        "$enables test enables, $faults not driven from scan_en through buffers"
+    result [expr {$broken == 0 && $inverted == 0 && $enables > 0}] scan_enable \
+        "$enables test enables; $broken not driven from scan_en through buffers and inverters, $inverted inverted $example"
 }
 
 if {$failures} {
