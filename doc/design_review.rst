@@ -89,6 +89,19 @@ S3     high      ``presetn`` falls 5 ns before the ``clk``     The handshake's a
                  write, and a mixed value lands.
 =====  ========  ============================================  ==============================================  ==========================================
 
+The placed runs added one finding, given in the following table.
+
+=====  ========  ============================================  ==============================================  ==========================================
+no.    severity  failing case                                  fix                                             test or run
+=====  ========  ============================================  ==============================================  ==========================================
+R15    high      At 56% utilization the south band (1.05 mm2)  Open. Logic is to be kept below the south       Run 7: global-route overflow 82,039;
+                 cannot hold the cells (1.10 mm2), so 28% of   macro row apart from the registers beside the   1,083 nets cross the south row against
+                 them sit in the channels; with the SRAMs'     macros, with the outline grown to give the      about 860 channel tracks.
+                 own 620 crossing wires, 1,083 nets cross the  band that area; the outline target is held
+                 south macro row through channels of about     against routability in the next layout runs.
+                 860 tracks on met1 to met4.
+=====  ========  ============================================  ==============================================  ==========================================
+
 Budgets recomputed by the review and found to hold: the port budgets (at
 least 4 ns of slack), the SRAM read after the falling edge (0.58 ns against a
 5 ns half period), one-cycle crossings of about 3.5 mm, buffer lines for D

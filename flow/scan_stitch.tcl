@@ -218,6 +218,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             [$latch findITerm D] connect $data
             set data [odb::dbNet_create $block scan_lockup_${chain}_${lockups}_q]
             [$latch findITerm Q] connect $data
+            lappend scan_kept_nets $data
             lassign [dict get $locations $from] x y
             $latch setLocation $x $y
             $latch setPlacementStatus PLACED
