@@ -37,10 +37,25 @@ set upper [odb::dbBlockage_create $block [$core xMin] \
                [expr {$south_row_top + [ord::microns_to_dbu $macro_halo]}] [$core xMax] [$core yMax]]
 $upper setMaxDensity $upper_density
 
+# Timing-driven placement buffers the long read data nets, after which the
+# register that captures a bit is no longer the pin's only load and is left
+# far from the macro. These nets are kept whole from here on.
+set read_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+            lappend read_nets [sta::db_net_to_sta $net]
+        }
+    }
+}
+set_dont_touch $read_nets
+
 global_placement -timing_driven -virtual_cts -density $place_density
 odb::dbBlockage_destroy $upper
-
-source flow/scan_stitch.tcl
 
 # =============================================================================
 # Registers beside the macros
@@ -79,17 +94,43 @@ proc move_to {inst point} {
     $inst setPlacementStatus PLACED
 }
 
+set distance [ord::microns_to_dbu [expr {$macro_halo + $sram_pull}]]
+set beside_macros [dict create]
+
+# A register that alone captures a read data bit moves beside its pin, since
+# the data arrives after the falling edge. This comes before the stitching,
+# so that the chains take the registers where they end up.
+set captures 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set loads [lsearch -all -inline -not [$net getITerms] $iterm]
+        if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
+            set capture [[lindex $loads 0] getInst]
+            if {[$capture findITerm CLK] ne "NULL"} {
+                move_to $capture [beside $macro [list $iterm] $distance]
+                dict set beside_macros [$capture getName] 1
+                incr captures
+            }
+        }
+    }
+}
+puts [format "macro outputs %5d capture registers moved beside their pins" $captures]
+
+source flow/scan_stitch.tcl
+
 # Every macro input is driven from within the reach. A register or buffer
 # that serves this macro alone moves beside its pins; any other driver gets
-# a buffer there for this macro's loads. A register that alone captures a
-# read data bit moves beside its pin too, since the data arrives after the
-# falling edge.
-set distance [ord::microns_to_dbu [expr {$macro_halo + $sram_pull}]]
+# a buffer there for this macro's loads.
 set buffer_master [[ord::get_db] findMaster $sram_buffer]
 set moved 0
 set buffered 0
-set captures 0
-set beside_macros [dict create]
 set sram_drivers {}
 foreach macro [$block getInsts] {
     set master [$macro getMaster]
@@ -108,17 +149,7 @@ foreach macro [$block getInsts] {
         if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
             continue
         }
-        if {[$iterm isOutputSignal]} {
-            set loads [lsearch -all -inline -not [$net getITerms] $iterm]
-            if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
-                set capture [[lindex $loads 0] getInst]
-                if {[$capture findITerm CLK] ne "NULL"} {
-                    move_to $capture [beside $macro [list $iterm] $distance]
-                    dict set beside_macros [$capture getName] 1
-                    incr captures
-                }
-            }
-        } elseif {[lsearch $clock_pins [[$iterm getMTerm] getName]] < 0} {
+        if {[$iterm isInputSignal] && [lsearch $clock_pins [[$iterm getMTerm] getName]] < 0} {
             dict lappend inputs $net $iterm
         }
     }
@@ -151,7 +182,6 @@ foreach macro [$block getInsts] {
     }
 }
 puts [format "macro inputs  %5d drivers moved beside their pins, %5d buffers added" $moved $buffered]
-puts [format "macro outputs %5d capture registers moved beside their pins" $captures]
 global_connect
 
 # Setup repair would replace these drivers with buffers of its own far
@@ -198,9 +228,9 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Where rows are full the legalizer can push a driver beside a macro out of
-# reach. Such a driver goes back beside its pin and is legalized again, for
-# a few rounds, with a margin for the later stages.
+# Where rows are full the legalizer can push a cell beside a macro out of
+# reach. Such a driver or capture register goes back beside its pin and is
+# legalized again, for a few rounds, with a margin for the later stages.
 set limit [ord::microns_to_dbu [expr {$sram_reach - 10.0}]]
 for {set round 0} {$round < 4} {incr round} {
     set far 0
@@ -210,24 +240,29 @@ for {set round 0} {$round < 4} {incr round} {
         }
         foreach iterm [$macro getITerms] {
             set net [$iterm getNet]
-            if {![$iterm isInputSignal] || $net eq "NULL"} {
+            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
                 continue
             }
-            set driver [driver_iterm $net]
-            if {$driver eq "NULL" || ![dict exists $beside_macros [[$driver getInst] getName]]} {
+            if {[$iterm isInputSignal]} {
+                set partner [driver_iterm $net]
+            } else {
+                set partner [lsearch -all -inline -not [$net getITerms] $iterm]
+            }
+            if {[llength $partner] != 1 || $partner eq "NULL"
+                || ![dict exists $beside_macros [[$partner getInst] getName]]} {
                 continue
             }
             set pin [$iterm getBBox]
-            set source [$driver getBBox]
-            set gap [expr {abs([$pin xMin] + [$pin xMax] - [$source xMin] - [$source xMax]) / 2
-                           + abs([$pin yMin] + [$pin yMax] - [$source yMin] - [$source yMax]) / 2}]
+            set cell [$partner getBBox]
+            set gap [expr {abs([$pin xMin] + [$pin xMax] - [$cell xMin] - [$cell xMax]) / 2
+                           + abs([$pin yMin] + [$pin yMax] - [$cell yMin] - [$cell yMax]) / 2}]
             if {$gap > $limit} {
-                move_to [$driver getInst] [beside $macro [list $iterm] $distance]
+                move_to [$partner getInst] [beside $macro [list $iterm] $distance]
                 incr far
             }
         }
     }
-    puts [format "macro inputs  round %d: %d drivers put back beside their pins" $round $far]
+    puts [format "macro pins    round %d: %d cells put back beside their pins" $round $far]
     if {$far == 0} {
         break
     }
@@ -268,16 +303,5 @@ report_design_area
 write_db $place_dir/$design.odb
 write_def $place_dir/$design.def
 
-# Netlist for the equivalence check, without the cells that have supply
-# pins alone (taps, decap, fill)
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        set signals [lsearch -all -inline -not -regexp [lmap mterm [$master getMTerms] {$mterm getSigType}] \
-                         {^(POWER|GROUND)$}]
-        if {[llength $signals] == 0} {
-            lappend physical_only [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical_only $place_dir/$design.v
+# Netlist for the equivalence check
+write_verilog -remove_cells [physical_only_masters] $place_dir/$design.v

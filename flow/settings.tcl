@@ -20,12 +20,15 @@ set netlist        [setting_from_env NETLIST build/synth/$design.v]
 set func_sdc       [setting_from_env FUNC_SDC constraints/func.sdc]
 set floorplan_dir  [setting_from_env FLOORPLAN_DIR build/floorplan]
 set place_dir      [setting_from_env PLACE_DIR build/place]
+set cts_dir        [setting_from_env CTS_DIR build/cts]
+set groute_dir     [setting_from_env GROUTE_DIR build/groute]
 
 # Views of the set-up
 source $setup_dir/kit.tcl
 set tech_lef       $kit(tech_lef)
 set cell_lefs      [concat $kit(cell_lef) $kit(macro_lef)]
 set slow_libs      [concat [list $kit(lib,slow)] $kit(macro_lib)]
+set fast_libs      [concat [list $kit(lib,fast)] $kit(macro_lib)]
 
 proc read_views {} {
     foreach lef [concat [list $::tech_lef] $::cell_lefs] {
@@ -33,6 +36,21 @@ proc read_views {} {
     }
     foreach lib $::slow_libs {
         read_liberty $lib
+    }
+}
+
+# Slow and fast corners from the clock tree on. The SRAMs have a typical
+# view only, which serves both.
+proc read_corner_views {} {
+    define_corners slow fast
+    foreach lef [concat [list $::tech_lef] $::cell_lefs] {
+        read_lef $lef
+    }
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
     }
 }
 
@@ -47,6 +65,22 @@ proc cell_list {file} {
     }
     close $channel
     return $cells
+}
+
+# Cells with supply pins alone (taps, decap, fill), which the netlists for
+# the equivalence check leave out
+proc physical_only_masters {} {
+    set masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set signals [lsearch -all -inline -not -regexp \
+                             [lmap mterm [$master getMTerms] {$mterm getSigType}] {^(POWER|GROUND)$}]
+            if {[llength $signals] == 0} {
+                lappend masters [$master getName]
+            }
+        }
+    }
+    return $masters
 }
 
 # Wire values for estimates. The fitted layer values replace the
@@ -153,3 +187,37 @@ set dont_use_cells [concat [cell_list $kit(dont_use)] [cell_list $kit(clock_cell
 set sram_reach     50.0
 set sram_buffer    sky130_fd_sc_hd__buf_4
 set sram_pull      6.0
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+set cts_root_cell     sky130_fd_sc_hd__clkbuf_16
+
+# Leaf buffer of each SRAM clock pin, which drives up to 200 um of wire
+set cts_macro_cell    sky130_fd_sc_hd__clkbuf_16
+
+# Registers under one leaf buffer. Fewer than the tree builder takes by
+# itself keep the clock pin slew under 150 ps at the typical corner.
+set cts_cluster_size  12
+
+# Skew limit of the tree in ns, which also bounds the skew that the tree
+# builder spends on timing. Registers on port paths must stay within 0.3 ns
+# of the mean arrival. The router takes it through its hook in tools/.
+set cts_max_skew      0.2
+
+# Margins of the repairs after the tree, in ns
+set cts_setup_margin  0.1
+set cts_hold_margin   0.05
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+# Share of each layer's tracks held back from the global router
+set groute_adjustments {
+    met1  0.45
+    met2  0.35
+    met3  0.1
+    met4  0.1
+}

@@ -92,6 +92,44 @@ proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Sense of a cell by its Liberty function: 1 for a buffer, -1 for an
+# inverter, 0 for any other cell
+set senses [dict create]
+proc sense {inst} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::senses $master]} {
+        set value 0
+        set cell [get_lib_cells -quiet */$master]
+        if {[llength $cell] == 1} {
+            if {[get_property $cell is_buffer]} {
+                set value 1
+            } elseif {[get_property $cell is_inverter]} {
+                set value -1
+            }
+        }
+        dict set ::senses $master $value
+    }
+    return [dict get $::senses $master]
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
 # =============================================================================
 # Settings
 # =============================================================================
@@ -370,6 +408,72 @@ run_check sram_drivers {
              $checked $faults $max_sram_reach $worst $worst_pin $clock_pins]
 }
 
+# Every read data bit is captured by a register beside its pin. The search
+# passes buffers and inverters, so that one on the way still shows the
+# register behind it.
+run_check sram_captures {
+    set worst 0.0
+    set worst_pin ""
+    set far 0
+    set uncaptured 0
+    set buffered 0
+    set example ""
+    set checked 0
+    foreach macro $macros {
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"
+                || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                continue
+            }
+            incr checked
+            set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
+            set captures {}
+            set queue [list $net]
+            set steps 0
+            while {[llength $queue] && [incr steps] < 100} {
+                set queue [lassign $queue next]
+                foreach load [$next getITerms] {
+                    if {![$load isInputSignal]} {
+                        continue
+                    }
+                    set inst [$load getInst]
+                    if {[$inst findITerm CLK] ne "NULL"} {
+                        lappend captures $inst
+                    } elseif {[sense $inst] != 0 && [output_net $inst] ne "NULL"} {
+                        lappend queue [output_net $inst]
+                    }
+                }
+            }
+            if {[llength $captures] == 0} {
+                incr uncaptured
+                set example " ($pin_name)"
+                continue
+            }
+            if {$steps > 1} {
+                incr buffered
+            }
+            lassign [centre [$iterm getBBox]] x y
+            set pin_far 0
+            foreach capture $captures {
+                lassign [centre [$capture getBBox]] capture_x capture_y
+                set distance [um [expr {abs($x - $capture_x) + abs($y - $capture_y)}]]
+                if {$distance > $max_sram_reach} {
+                    set pin_far 1
+                }
+                if {$distance > $worst} {
+                    set worst $distance
+                    set worst_pin "$pin_name to [$capture getName]"
+                }
+            }
+            incr far $pin_far
+        }
+    }
+    result [expr {$far == 0 && $uncaptured == 0 && $checked > 0}] sram_captures \
+        [format "%d read data pins, %d captured beyond %.0f um, %d through buffers, %d reach no register%s; farthest %.2f um (%s)" \
+             $checked $far $max_sram_reach $buffered $uncaptured $example $worst $worst_pin]
+}
+
 # =============================================================================
 # Layers
 # =============================================================================
@@ -440,44 +544,6 @@ proc clock_root {iterm} {
         set net [$input getNet]
     }
     return ""
-}
-
-# Sense of a cell by its Liberty function: 1 for a buffer, -1 for an
-# inverter, 0 for any other cell
-set senses [dict create]
-proc sense {inst} {
-    set master [[$inst getMaster] getName]
-    if {![dict exists $::senses $master]} {
-        set value 0
-        set cell [get_lib_cells -quiet */$master]
-        if {[llength $cell] == 1} {
-            if {[get_property $cell is_buffer]} {
-                set value 1
-            } elseif {[get_property $cell is_inverter]} {
-                set value -1
-            }
-        }
-        dict set ::senses $master $value
-    }
-    return [dict get $::senses $master]
-}
-
-proc input_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
 }
 
 # Inversions from a source net to a net, through buffers and inverters
