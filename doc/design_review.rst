@@ -3,9 +3,9 @@
 .. Review findings against the plan, and their cover
 .. ===========================================================================
 
-=========================================
+=======================================
 Abergele-HTT tunnel core: design review
-=========================================
+=======================================
 
 1. Scope
 ========
@@ -22,85 +22,85 @@ covers it. Bench runs are named by their ``+test`` value.
 
 The following table lists the findings of the first review.
 
-=====  ========  ============================================  ==============================================  ==========================================
-no.    severity  failing case                                  fix                                             test or run
-=====  ========  ============================================  ==============================================  ==========================================
-R1     high      ``a_tx`` holds one posted credit; ``u_q_b``   Each transmit unit grants a cycle ahead on      ``arbitration``: ``a_tx`` posted credits
-                 and ``u_q_br`` both pick on it, so a write    registered request flags; a queue picks only    held at 1, one write each on ``b_rx`` and
-                 is lost or link A gets two packets against    under a grant; the grant parks.                 ``br_out``, skew 0 to 5 cycles; a bench
-                 one credit.                                                                                   assertion that no header leaves without a
-                                                                                                               credit.
-R2     high      A posted write leaves in the cycle in which   A new row takes only posted entries that are    Pick model (deadlock); ``ordering``: credit
-                 a read's row is written; the row keeps a      pending and not picked in that cycle.           return swept around the read's entry write.
-                 stale bit and the read waits for ever.
-R3     medium    Latency counted from the input register, not  Latency counted at the pins (6 cycles); the     ``workload``: ``forward_latency`` over
-                 the pins; a grant stage and a crossing        grant parks; a grant cycle and a crossing       A to B, B to A, A to the bridge, the
-                 register make 9 cycles.                       share the two spare cycles.                     bridge to A.
-R4     medium    With two write registers and none on the      W = R = 0; an entry and its credit are freed    ``ordering``: full rate with one free
-                 read address, beat k is written and read on   after its last beat is read; the SRAM wrapper   entry per channel and data compare; the
-                 one line in one cycle.                        asserts no same-line access.                    wrapper assertion in every run.
-R5     high      ``b_rx`` and ``br_out`` both feed ``a_tx``,   Full rate is required on each port that the     ``workload``: ``write_interval`` at most 5
-                 so the worst port under full load gets one    load saturates, measured in two phases; two     in each phase; ``arbitration``: shared
-                 write in 10 cycles whatever the RTL.          sources share a port round robin.               ``a_tx`` at 5, each source at 10 +- 0.5.
-R6     medium    Tags assigned on arrival: the 33rd read of    Tags are assigned at the pick; a request waits  ``tags``: 40 reads on one UnitID with the
-                 one UnitID has nowhere to wait.               while its UnitID has no free tag.               responses held back.
-R7     high      ``rst_n`` alone in mid-traffic loses or       ``rst_n`` is shared with the partners' port     ``resets``: ``rst_n`` for 50 cycles in the
-                 doubles credits; a partner pulsing right      logic; transmit counters leave reset at zero;   workload, partners pulsing as early as
-                 after reset loses pulses in the               a partner returns its credits only after the    allowed, one with a single non-posted
-                 synchronizer.                                 core's first credit pulse.                      entry.
-R8     high      Host side or a UnitID rewritten with 32       Such writes complete with ``apb_pslverr`` and   ``guard``: 64 bridge reads, each guarded
-                 bridge reads outstanding: no tag is freed     no effect while a tag is outstanding or a       write before the responses, then the
-                 and later bridge reads hang.                  queue holds an entry.                           write accepted.
-R9     high      A 2 ns ``rst_n`` pulse during an APB write:   Each half waits to see the other idle after     ``apb_reset``: each reset's instant and
-                 error returned, yet the write lands later;    its reset; the ``clk`` half latches on first    width (2 to 100 ns) over every ``pclk``
-                 ``presetn`` clears address and data while     seeing the request; the ``pclk`` side's         cycle of a write and a read; an access in
-                 they are sampled.                             address and data registers have no reset.       the first cycle after each reset.
-R10    medium    ``cells = 172000`` lets sign-off pass up to   None: the bar guards against runaway            The project's cell count at every
-                 258,000 synthesized cells.                    synthesis; the project's own count fails        synthesis and placement (runs table).
-                                                               above 150,000.
-R11    high      Four 512x32 macros stacked are 1,746 um tall  Three macro rows in four columns, 40 um        Floorplan run: the floorplan check,
-                 and leave no south band for the A ports.      channels, a south band of about 300 um.         legal placement, global-route overflow.
-R12    high      Macro pins on all four faces; a 2 x 2 block   A 40 um row channel on every face, no macro    Floorplan check: SRAM input to driver
-                 leaves inner pins 180 um from any row; a 90   flush with the die edge, orientations R0, MX,   within 50 um, orientations; sign-off
-                 degree turn puts the supply bars parallel     MY, R180 only.                                  ``macros`` and ``grid``.
-                 to the met5 straps.
-R13    high      The SRAMs' 0.04 ns pin transition limit is    The pins are listed with their reason; the      Sign-off ``electrical`` on the SRAM pins
-                 missed at ss by every kit cell, and repair    SDC sets the limit; repair uses a run-time      at ss.
-                 stops.                                        Liberty copy without it.
-R14    medium    One window copy feeds matchers 2.35 mm        Each matcher keeps its own copy, written over   Global route after placement: overflow
-                 apart: 912 static wires cross the centre.     a narrow bus.                                   in the south band, wire length.
-=====  ========  ============================================  ==============================================  ==========================================
+===  ========  ============================================  ==============================================  ===========================================
+no.  severity  failing case                                  fix                                             test or run
+===  ========  ============================================  ==============================================  ===========================================
+R1   high      ``a_tx`` holds one posted credit; ``u_q_b``   Each transmit unit grants a cycle ahead on      ``arbitration``: ``a_tx`` posted credits
+               and ``u_q_br`` both pick on it, so a write    registered request flags; a queue picks only    held at 1, one write each on ``b_rx`` and
+               is lost or link A gets two packets against    under a grant; the grant parks.                 ``br_out``, skew 0 to 5 cycles; a bench
+               one credit.                                                                                   assertion that no header leaves without a
+                                                                                                             credit.
+R2   high      A posted write leaves in the cycle in which   A new row takes only posted entries that are    Pick model (deadlock); ``ordering``: credit
+               a read's row is written; the row keeps a      pending and not picked in that cycle.           return swept around the read's entry write.
+               stale bit and the read waits for ever.
+R3   medium    Latency counted from the input register, not  Latency counted at the pins (6 cycles); the     ``workload``: ``forward_latency`` over
+               the pins; a grant stage and a crossing        grant parks; a grant cycle and a crossing       A to B, B to A, A to the bridge, the
+               register make 9 cycles.                       share the two spare cycles.                     bridge to A.
+R4   medium    With two write registers and none on the      W = R = 0; an entry and its credit are freed    ``ordering``: full rate with one free
+               read address, beat k is written and read on   after its last beat is read; the SRAM wrapper   entry per channel and data compare; the
+               one line in one cycle.                        asserts no same-line access.                    wrapper assertion in every run.
+R5   high      ``b_rx`` and ``br_out`` both feed ``a_tx``,   Full rate is required on each port that the     ``workload``: ``write_interval`` at most 5
+               so the worst port under full load gets one    load saturates, measured in two phases; two     in each phase; ``arbitration``: shared
+               write in 10 cycles whatever the RTL.          sources share a port round robin.               ``a_tx`` at 5, each source at 10 +- 0.5.
+R6   medium    Tags assigned on arrival: the 33rd read of    Tags are assigned at the pick; a request waits  ``tags``: 40 reads on one UnitID with the
+               one UnitID has nowhere to wait.               while its UnitID has no free tag.               responses held back.
+R7   high      ``rst_n`` alone in mid-traffic loses or       ``rst_n`` is shared with the partners' port     ``resets``: ``rst_n`` for 50 cycles in the
+               doubles credits; a partner pulsing right      logic; transmit counters leave reset at zero;   workload, partners pulsing as early as
+               after reset loses pulses in the               a partner returns its credits only after the    allowed, one with a single non-posted
+               synchronizer.                                 core's first credit pulse.                      entry.
+R8   high      Host side or a UnitID rewritten with 32       Such writes complete with ``apb_pslverr`` and   ``guard``: 64 bridge reads, each guarded
+               bridge reads outstanding: no tag is freed     no effect while a tag is outstanding or a       write before the responses, then the
+               and later bridge reads hang.                  queue holds an entry.                           write accepted.
+R9   high      A 2 ns ``rst_n`` pulse during an APB write:   Each half waits to see the other idle after     ``apb_reset``: each reset's instant and
+               error returned, yet the write lands later;    its reset; the ``clk`` half latches on first    width (2 to 100 ns) over every ``pclk``
+               ``presetn`` clears address and data while     seeing the request; the ``pclk`` side's         cycle of a write and a read; an access in
+               they are sampled.                             address and data registers have no reset.       the first cycle after each reset.
+R10  medium    ``cells = 172000`` lets sign-off pass up to   None: the bar guards against runaway            The project's cell count at every
+               258,000 synthesized cells.                    synthesis; the project's own count fails        synthesis and placement (runs table).
+                                                             above 150,000.
+R11  high      Four 512x32 macros stacked are 1,746 um tall  Three macro rows in four columns, 40 um         Floorplan run: the floorplan check,
+               and leave no south band for the A ports.      channels, a south band of about 300 um.         legal placement, global-route overflow.
+R12  high      Macro pins on all four faces; a 2 x 2 block   A 40 um row channel on every face, no macro     Floorplan check: SRAM input to driver
+               leaves inner pins 180 um from any row; a 90   flush with the die edge, orientations R0, MX,   within 50 um, orientations; sign-off
+               degree turn puts the supply bars parallel     MY, R180 only.                                  ``macros`` and ``grid``.
+               to the met5 straps.
+R13  high      The SRAMs' 0.04 ns pin transition limit is    The pins are listed with their reason; the      Sign-off ``electrical`` on the SRAM pins
+               missed at ss by every kit cell, and repair    SDC sets the limit; repair uses a run-time      at ss.
+               stops.                                        Liberty copy without it.
+R14  medium    One window copy feeds matchers 2.35 mm        Each matcher keeps its own copy, written over   Global route after placement: overflow
+               apart: 912 static wires cross the centre.     a narrow bus.                                   in the south band, wire length.
+===  ========  ============================================  ==============================================  ===========================================
 
 The following table lists the cases of the second pass.
 
-=====  ========  ============================================  ==============================================  ==========================================
-no.    severity  failing case                                  fix                                             test or run
-=====  ========  ============================================  ==============================================  ==========================================
-S1     high      A host read claimed for the bridge has left   The guard also refuses while a receive          ``guard``: host switch while the bridge
-                 its queue; with no queue entry and no tag     pipeline holds a packet or a non-posted         owes a response, and while a header is
-                 outstanding, a host-side switch is accepted   request sent to ``br_in`` has had no response   in a receive pipeline.
-                 and the response leaves on the wrong link.    sent on yet.
-S2     high      The core leaves reset a cycle before a        The core waits 16 cycles after its reset        ``resets``: a partner that starts
-                 partner and the partner misses its first      release before its first credit pulse; a        counting 8 cycles after ``rst_n`` rises
-                 credit pulse.                                 partner must count within 8 cycles.             gets every initial credit.
-S3     high      ``presetn`` falls 5 ns before the ``clk``     The handshake's address, data and direction     ``apb_reset``: window base read back and
-                 half latches a window write; address and      registers have no reset and are loaded only    a routed request show the old or the new
-                 data clear while direction still reads as a   when a new transfer starts.                     value, never a mix.
-                 write, and a mixed value lands.
-=====  ========  ============================================  ==============================================  ==========================================
+===  ========  ===========================================  =============================================  ========================================
+no.  severity  failing case                                 fix                                            test or run
+===  ========  ===========================================  =============================================  ========================================
+S1   high      A host read claimed for the bridge has left  The guard also refuses while a receive         ``guard``: host switch while the bridge
+               its queue; with no queue entry and no tag    pipeline holds a packet or a non-posted        owes a response, and while a header is
+               outstanding, a host-side switch is accepted  request sent to ``br_in`` has had no response  in a receive pipeline.
+               and the response leaves on the wrong link.   sent on yet.
+S2   high      The core leaves reset a cycle before a       The core waits 16 cycles after its reset       ``resets``: a partner that starts
+               partner and the partner misses its first     release before its first credit pulse; a       counting 8 cycles after ``rst_n`` rises
+               credit pulse.                                partner must count within 8 cycles.            gets every initial credit.
+S3   high      ``presetn`` falls 5 ns before the ``clk``    The handshake's address, data and direction    ``apb_reset``: window base read back and
+               half latches a window write; address and     registers have no reset and are loaded only    a routed request show the old or the new
+               data clear while direction still reads as a  when a new transfer starts.                    value, never a mix.
+               write, and a mixed value lands.
+===  ========  ===========================================  =============================================  ========================================
 
 The placed runs added one finding, given in the following table.
 
-=====  ========  ============================================  ==============================================  ==========================================
-no.    severity  failing case                                  fix                                             test or run
-=====  ========  ============================================  ==============================================  ==========================================
-R15    high      At 56% utilization the south band (1.05 mm2)  Open. Logic is to be kept below the south       Run 7: global-route overflow 82,039;
-                 cannot hold the cells (1.10 mm2), so 28% of   macro row apart from the registers beside the   1,083 nets cross the south row against
-                 them sit in the channels; with the SRAMs'     macros, with the outline grown to give the      about 860 channel tracks.
-                 own 620 crossing wires, 1,083 nets cross the  band that area; the outline target is held
-                 south macro row through channels of about     against routability in the next layout runs.
-                 860 tracks on met1 to met4.
-=====  ========  ============================================  ==============================================  ==========================================
+===  ========  ============================================  =============================================  ======================================
+no.  severity  failing case                                  fix                                            test or run
+===  ========  ============================================  =============================================  ======================================
+R15  high      At 56% utilization the south band (1.05 mm2)  Open. Logic is to be kept below the south      Run 7: global-route overflow 82,039;
+               cannot hold the cells (1.10 mm2), so 28% of   macro row apart from the registers beside the  1,083 nets cross the south row against
+               them sit in the channels; with the SRAMs'     macros, with the outline grown to give the     about 860 channel tracks.
+               own 620 crossing wires, 1,083 nets cross the  band that area; the outline target is held
+               south macro row through channels of about     against routability in the next layout runs.
+               860 tracks on met1 to met4.
+===  ========  ============================================  =============================================  ======================================
 
 Budgets recomputed by the review and found to hold: the port budgets (at
 least 4 ns of slack), the SRAM read after the falling edge (0.58 ns against a

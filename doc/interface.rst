@@ -3,9 +3,9 @@
 .. Ports, packets, registers and reset behaviour
 .. ===========================================================================
 
-=====================================
+===================================
 Abergele-HTT tunnel core: interface
-=====================================
+===================================
 
 The tunnel core (``htt_tunnel``) joins two 16-bit HyperTransport links, side A
 and side B, and the chip's PCI-X bridge. This document gives what is seen at
@@ -23,18 +23,18 @@ The six stream ports lie on the south edge. Each carries a beat in every cycle
 in which ``valid`` is high. The following table lists them in the I/O hub's
 order from the west.
 
-======  =========  ===========  ==================================  ==========
-order   prefix     direction    signals                             budget
-======  =========  ===========  ==================================  ==========
-1       ``a_rx_``  from link A  ``valid``, ``ctl``, ``data[127:0]``  4.5 ns
-                                in, ``credit[2:0]`` out
-2       ``a_tx_``  to link A    ``valid``, ``ctl``, ``data[127:0]``  4.5 ns
-                                out, ``credit[2:0]`` in
-3       ``br_in_`` to bridge    as ``a_tx_``                        5.5 ns
-4       ``br_out_`` from bridge as ``a_rx_``                        5.5 ns
-5       ``b_tx_``  to link B    as ``a_tx_``                        4.5 ns
-6       ``b_rx_``  from link B  as ``a_rx_``                        4.5 ns
-======  =========  ===========  ==================================  ==========
+=====  ===========  ===========  ===================================  ======
+order  prefix       direction    signals                              budget
+=====  ===========  ===========  ===================================  ======
+1      ``a_rx_``    from link A  ``valid``, ``ctl``, ``data[127:0]``  4.5 ns
+                                 in, ``credit[2:0]`` out
+2      ``a_tx_``    to link A    ``valid``, ``ctl``, ``data[127:0]``  4.5 ns
+                                 out, ``credit[2:0]`` in
+3      ``br_in_``   to bridge    as ``a_tx_``                         5.5 ns
+4      ``br_out_``  from bridge  as ``a_rx_``                         5.5 ns
+5      ``b_tx_``    to link B    as ``a_tx_``                         4.5 ns
+6      ``b_rx_``    from link B  as ``a_rx_``                         4.5 ns
+=====  ===========  ===========  ===================================  ======
 
 The receive ports (``a_rx_``, ``b_rx_``, ``br_out_``) are called sources
 below, and the transmit ports (``a_tx_``, ``b_tx_``, ``br_in_``) destinations.
@@ -44,26 +44,26 @@ below, and the transmit ports (``a_tx_``, ``b_tx_``, ``br_in_``) destinations.
 
 These ports lie on the west edge.
 
-==================  =========  ===================================================
-signal              direction  function
-==================  =========  ===================================================
-``clk``             in         core clock, 100 MHz, from the link layer
-``pclk``            in         APB clock, 40 MHz, asynchronous to ``clk``
-``rst_n``           in         reset of the ``clk`` domain, active low
-``presetn``         in         reset of the ``pclk`` domain, active low
-``apb_paddr[11:0]`` in         byte address; bits 1:0 are ignored
-``apb_psel``        in         APB select
-``apb_penable``     in         APB enable
-``apb_pwrite``      in         1 for a write
-``apb_pwdata[31:0]`` in        write data
-``apb_prdata[31:0]`` out       read data, valid with ``apb_pready``
-``apb_pready``      out        transfer complete
-``apb_pslverr``     out        transfer failed, valid with ``apb_pready``
-``scan_en``         in         scan shift enable, 0 in functional mode
-``test_mode``       in         test mode, 0 in functional mode
-``scan_in[15:0]``   in         scan chain inputs
-``scan_out[15:0]``  out        scan chain outputs
-==================  =========  ===================================================
+========================  =========  ==========================================
+signal                    direction  function
+========================  =========  ==========================================
+``clk``                   in         core clock, 100 MHz, from the link layer
+``pclk``                  in         APB clock, 40 MHz, asynchronous to ``clk``
+``rst_n``                 in         reset of the ``clk`` domain, active low
+``presetn``               in         reset of the ``pclk`` domain, active low
+``apb_paddr[11:0]`` in               byte address; bits 1:0 are ignored
+``apb_psel``              in         APB select
+``apb_penable``           in         APB enable
+``apb_pwrite``            in         1 for a write
+``apb_pwdata[31:0]`` in              write data
+``apb_prdata[31:0]`` out             read data, valid with ``apb_pready``
+``apb_pready``            out        transfer complete
+``apb_pslverr``           out        transfer failed, valid with ``apb_pready``
+``scan_en``               in         scan shift enable, 0 in functional mode
+``test_mode``             in         test mode, 0 in functional mode
+``scan_in[15:0]``         in         scan chain inputs
+``scan_out[15:0]``        out        scan chain outputs
+========================  =========  ==========================================
 
 2. Packets
 ==========
@@ -85,20 +85,20 @@ including the unused doublewords of a last beat.
 
 Requests and responses share one layout, given in the following table.
 
-=========  ======================  ======================
-bits       request                 response
-=========  ======================  ======================
-5:0        ``Cmd``                 ``Cmd``
-7:6        ``SeqID[3:2]``          reserved
-12:8       ``UnitID``              ``UnitID``
-13         ``SeqID[0]``            ``Error``
-14         ``SeqID[1]``            ``Bridge``
-15         ``PassPW``              ``PassPW``
-20:16      ``SrcTag``              ``SrcTag``
-21         ``Compat``              reserved
-25:22      ``Count``               ``Count``
-63:26      ``Addr[39:2]``          reserved
-=========  ======================  ======================
+=====  ==============  ==========
+bits   request         response
+=====  ==============  ==========
+5:0    ``Cmd``         ``Cmd``
+7:6    ``SeqID[3:2]``  reserved
+12:8   ``UnitID``      ``UnitID``
+13     ``SeqID[0]``    ``Error``
+14     ``SeqID[1]``    ``Bridge``
+15     ``PassPW``      ``PassPW``
+20:16  ``SrcTag``      ``SrcTag``
+21     ``Compat``      reserved
+25:22  ``Count``       ``Count``
+63:26  ``Addr[39:2]``  reserved
+=====  ==============  ==========
 
 Fields that the core does not change are forwarded as received.
 
@@ -108,16 +108,16 @@ Fields that the core does not change are forwarded as received.
 The core decodes the commands in the following table. ``x`` stands for either
 value.
 
-==============  =============  ===============  =====
-``Cmd``         name           virtual channel  data
-==============  =============  ===============  =====
-``101xxx``      posted write   posted           yes
-``001xxx``      write          non-posted       yes
-``01xxxx``      read           non-posted       no
-``000010``      flush          non-posted       no
-``110000``      read response  response         yes
-``110011``      target done    response         no
-==============  =============  ===============  =====
+==========  =============  ===============  ====
+``Cmd``     name           virtual channel  data
+==========  =============  ===============  ====
+``101xxx``  posted write   posted           yes
+``001xxx``  write          non-posted       yes
+``01xxxx``  read           non-posted       no
+``000010``  flush          non-posted       no
+``110000``  read response  response         yes
+``110011``  target done    response         no
+==========  =============  ===============  ====
 
 Every other code is dropped with its credit returned on the channel that its
 top bits give (``110xxx`` response, ``101xxx`` and ``111xxx`` posted, any
@@ -130,18 +130,18 @@ beats.
 One side faces the host, selected by ``CTRL.host_side``. The following table
 gives the destination of every packet.
 
-========================  ==================================================  ==========================
-source                    packet                                              destination
-========================  ==================================================  ==========================
-host-side receive         request whose ``Addr[39:12]`` lies in an enabled    ``br_in``
-                          window
-host-side receive         request outside every enabled window                far-side transmit
-host-side receive         response with ``Bridge`` set and ``UnitID`` equal   ``br_in``
-                          to ``UNITID.id0`` or ``UNITID.id1``
-host-side receive         any other response                                  far-side transmit
-far-side receive          every packet                                        host-side transmit
-``br_out``                every packet                                        host-side transmit
-========================  ==================================================  ==========================
+=================  =================================================  ==================
+source             packet                                             destination
+=================  =================================================  ==================
+host-side receive  request whose ``Addr[39:12]`` lies in an enabled   ``br_in``
+                   window
+host-side receive  request outside every enabled window               far-side transmit
+host-side receive  response with ``Bridge`` set and ``UnitID`` equal  ``br_in``
+                   to ``UNITID.id0`` or ``UNITID.id1``
+host-side receive  any other response                                 far-side transmit
+far-side receive   every packet                                       host-side transmit
+``br_out``         every packet                                       host-side transmit
+=================  =================================================  ==================
 
 A window w claims an address when ``WCTRL[w].enable`` is set and
 ``WBASE[w] <= Addr[39:12] <= WLIMIT[w]``.
@@ -160,15 +160,15 @@ has no free tag. Posted requests and responses from the bridge keep their
 
 The following packets are dropped, their credit returned, and counted:
 
-================================================  ==============
-packet                                            counter
-================================================  ==============
-response to the bridge that matches no            ``ERR_RESP``
+==========================================  ==============
+packet                                      counter
+==========================================  ==============
+response to the bridge that matches no      ``ERR_RESP``
 outstanding tag of its UnitID
-packet from ``br_out`` whose ``UnitID`` is        ``ERR_BRIDGE``
+packet from ``br_out`` whose ``UnitID`` is  ``ERR_BRIDGE``
 neither ``id0`` nor ``id1``
-non-posted write from ``br_out``                  ``ERR_BRIDGE``
-================================================  ==============
+non-posted write from ``br_out``            ``ERR_BRIDGE``
+==========================================  ==============
 
 4. Flow control
 ===============
@@ -238,22 +238,22 @@ map. Unused bits read zero, and writes to them are ignored. An address that
 the table does not list reads zero, and a write to it has no effect and
 completes without error.
 
-============  ==============  ======  ==========  ====================================================
-offset        name            access  reset       contents
-============  ==============  ======  ==========  ====================================================
-0x000         ``ID``          RO      0x48540001  identification
-0x004         ``CTRL``        RW      0x0         [0] ``host_side``: 0 side A, 1 side B
-0x008         ``UNITID``      RW      0x00000201  [4:0] ``id0``, [12:8] ``id1``: the bridge's UnitIDs
-0x00C         ``STATUS``      RO      0x0         [6:0] outstanding bridge tags, [8] a queue holds an
-                                                  entry, [9] a receive pipeline holds a packet,
-                                                  [10] a bridge request awaits its response
-0x010         ``ERR_CMD``     RW1C    0x0         [15:0] dropped unknown commands, saturating
-0x014         ``ERR_RESP``    RW1C    0x0         [15:0] dropped unmatched bridge responses, saturating
-0x018         ``ERR_BRIDGE``  RW1C    0x0         [15:0] dropped bridge packets, saturating
-0x100 + 16w   ``WBASE[w]``    RW      0x0         [27:0] window w base, address bits 39:12
-0x104 + 16w   ``WLIMIT[w]``   RW      0x0         [27:0] window w limit, address bits 39:12
-0x108 + 16w   ``WCTRL[w]``    RW      0x0         [0] window w ``enable``
-============  ==============  ======  ==========  ====================================================
+===========  ==============  ======  ==========  =====================================================
+offset       name            access  reset       contents
+===========  ==============  ======  ==========  =====================================================
+0x000        ``ID``          RO      0x48540001  identification
+0x004        ``CTRL``        RW      0x0         [0] ``host_side``: 0 side A, 1 side B
+0x008        ``UNITID``      RW      0x00000201  [4:0] ``id0``, [12:8] ``id1``: the bridge's UnitIDs
+0x00C        ``STATUS``      RO      0x0         [6:0] outstanding bridge tags, [8] a queue holds an
+                                                 entry, [9] a receive pipeline holds a packet,
+                                                 [10] a bridge request awaits its response
+0x010        ``ERR_CMD``     RW1C    0x0         [15:0] dropped unknown commands, saturating
+0x014        ``ERR_RESP``    RW1C    0x0         [15:0] dropped unmatched bridge responses, saturating
+0x018        ``ERR_BRIDGE``  RW1C    0x0         [15:0] dropped bridge packets, saturating
+0x100 + 16w  ``WBASE[w]``    RW      0x0         [27:0] window w base, address bits 39:12
+0x104 + 16w  ``WLIMIT[w]``   RW      0x0         [27:0] window w limit, address bits 39:12
+0x108 + 16w  ``WCTRL[w]``    RW      0x0         [0] window w ``enable``
+===========  ==============  ======  ==========  =====================================================
 
 Here w runs from 0 to 15. A write of any value to an ``ERR_*`` register clears
 it. A window write takes effect for every control beat that arrives after the

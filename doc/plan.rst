@@ -3,9 +3,9 @@
 .. Specification of the tunnel core
 .. ===========================================================================
 
-==========================================
+=======================================
 Abergele-HTT tunnel core: specification
-==========================================
+=======================================
 
 1. Design
 =========
@@ -29,12 +29,12 @@ is built, and derives its sizes and margins.
 The core has two clocks, asynchronous to each other. The following table gives
 their periods in each mode.
 
-=========  ============  ============  ===========================================
-clock      ``func``      ``shift``     domain
-=========  ============  ============  ===========================================
-``clk``    10 ns         40 ns         everything but the APB slave
-``pclk``   25 ns         40 ns         APB slave and its half of the handshake
-=========  ============  ============  ===========================================
+========  ========  =========  =======================================
+clock     ``func``  ``shift``  domain
+========  ========  =========  =======================================
+``clk``   10 ns     40 ns      everything but the APB slave
+``pclk``  25 ns     40 ns      APB slave and its half of the handshake
+========  ========  =========  =======================================
 
 Setup uncertainty is 3% of each period (0.30, 0.75 and 1.20 ns) and hold
 uncertainty 50 ps. Setup is signed off at ss, 1.60 V, 100 C with 5% OCV, and
@@ -79,30 +79,30 @@ completes.
 
 Each unit is one module in its own file. The following table lists them.
 
-============================  ===========================  =====================================================
-module                        instances                    function
-============================  ===========================  =====================================================
-``htt_tunnel``                top                          wiring of the units
-``htt_rx``                    ``u_rx_a``, ``u_rx_b``       input register, framing, decode, route decision,
-                                                           tag lookup, data write, credit release
-``htt_window_match``          one in each ``htt_rx``       own copy of the 16 windows, registered route decision
-``htt_brx``                   ``u_rx_br``                  the same for the bridge's stream
-``htt_queue``                 ``u_q_a``, ``u_q_b``,        ``3 D`` command entries, one clock gate an entry,
-                              ``u_q_br``                   packet sequencer, credit release
-``htt_order``                 one in each ``htt_queue``    PassPW matrix, age matrices, pick
-``htt_tx``                    ``u_tx_a``, ``u_tx_b``,      credit counters, two-source grant, output register
-                              ``u_tx_br``
-``htt_databuf``               ``u_buf_a``, ``u_buf_b``     four 512x32 SRAMs and the registers beside them
-``htt_databuf_br``            ``u_buf_br``                 four 256x32 SRAMs and the registers beside them
-``htt_sram_512x32``           8                            SRAM wrapper
-``htt_sram_256x32``           4                            SRAM wrapper
-``htt_tags``                  ``u_tags``                   64 source tags over the bridge's two UnitIDs
-``htt_regs``                  ``u_regs``                   registers, ``clk`` half of the handshake, guard
-``htt_apb``                   ``u_apb``                    APB slave, ``pclk`` half of the handshake
-``htt_sync``                  many                         two-stage synchronizer
-``htt_reset_sync``            2 and more                   reset synchronizer
-``htt_clock_gate``            many                         clock gate (``sdlclkp``)
-============================  ===========================  =====================================================
+====================  =========================  =====================================================
+module                instances                  function
+====================  =========================  =====================================================
+``htt_tunnel``        top                        wiring of the units
+``htt_rx``            ``u_rx_a``, ``u_rx_b``     input register, framing, decode, route decision,
+                                                 tag lookup, data write, credit release
+``htt_window_match``  one in each ``htt_rx``     own copy of the 16 windows, registered route decision
+``htt_brx``           ``u_rx_br``                the same for the bridge's stream
+``htt_queue``         ``u_q_a``, ``u_q_b``,      ``3 D`` command entries, one clock gate an entry,
+                      ``u_q_br``                 packet sequencer, credit release
+``htt_order``         one in each ``htt_queue``  PassPW matrix, age matrices, pick
+``htt_tx``            ``u_tx_a``, ``u_tx_b``,    credit counters, two-source grant, output register
+                      ``u_tx_br``
+``htt_databuf``       ``u_buf_a``, ``u_buf_b``   four 512x32 SRAMs and the registers beside them
+``htt_databuf_br``    ``u_buf_br``               four 256x32 SRAMs and the registers beside them
+``htt_sram_512x32``   8                          SRAM wrapper
+``htt_sram_256x32``   4                          SRAM wrapper
+``htt_tags``          ``u_tags``                 64 source tags over the bridge's two UnitIDs
+``htt_regs``          ``u_regs``                 registers, ``clk`` half of the handshake, guard
+``htt_apb``           ``u_apb``                  APB slave, ``pclk`` half of the handshake
+``htt_sync``          many                       two-stage synchronizer
+``htt_reset_sync``    2 and more                 reset synchronizer
+``htt_clock_gate``    many                       clock gate (``sdlclkp``)
+====================  =========================  =====================================================
 
 4. Sources, destinations and grants
 ===================================
@@ -111,16 +111,16 @@ Each source feeds two destinations, and each destination takes two sources.
 The following table gives them, with the source that a destination's grant
 parks on after reset.
 
-==========  ========================  ==========================
-unit        destinations (index 0, 1)  sources (index 0, 1)
-==========  ========================  ==========================
-``u_q_a``   ``b_tx``, ``br_in``       
-``u_q_b``   ``a_tx``, ``br_in``       
-``u_q_br``  ``a_tx``, ``b_tx``        
-``u_tx_a``                            ``u_q_b``, ``u_q_br``
-``u_tx_b``                            ``u_q_a``, ``u_q_br``
-``u_tx_br``                           ``u_q_a``, ``u_q_b``
-==========  ========================  ==========================
+===========  =========================  =====================
+unit         destinations (index 0, 1)  sources (index 0, 1)
+===========  =========================  =====================
+``u_q_a``    ``b_tx``, ``br_in``
+``u_q_b``    ``a_tx``, ``br_in``
+``u_q_br``   ``a_tx``, ``b_tx``
+``u_tx_a``                              ``u_q_b``, ``u_q_br``
+``u_tx_b``                              ``u_q_a``, ``u_q_br``
+``u_tx_br``                             ``u_q_a``, ``u_q_b``
+===========  =========================  =====================
 
 A grant parks on source 0 after reset.
 
@@ -275,12 +275,12 @@ a 128-bit line, and each entry owns four lines (64 bytes), lines ``4 i`` to
 buffer holds posted entries at lines 0 to ``4 D - 1`` and response entries at
 ``4 D`` to ``8 D - 1``.
 
-======================  ============================================  ======  ===========
-buffer                  macros                                        lines   lines used
-======================  ============================================  ======  ===========
-``u_buf_a``, ``u_buf_b``  4 x ``sky130_sram_2kbyte_1rw1r_32x512_8``   512     12 D = 276
-``u_buf_br``            4 x ``sky130_sram_1kbyte_1rw1r_32x256_8``     256     8 D = 184
-======================  ============================================  ======  ===========
+========================  =========================================  =====  ==========
+buffer                    macros                                     lines  lines used
+========================  =========================================  =====  ==========
+``u_buf_a``, ``u_buf_b``  4 x ``sky130_sram_2kbyte_1rw1r_32x512_8``  512    12 D = 276
+``u_buf_br``              4 x ``sky130_sram_1kbyte_1rw1r_32x256_8``  256    8 D = 184
+========================  =========================================  =====  ==========
 
 The bridge's buffer bounds D at 32.
 
@@ -298,9 +298,9 @@ address one line in one cycle.
 A write forwarded without contention follows this pipeline, counted from its
 header on the receive pins in cycle 0.
 
-=====  ==========================================================
+=====  ============================================================
 cycle  step
-=====  ==========================================================
+=====  ============================================================
 0      header on the receive pins, captured at the end of the cycle
 1      decode and window match, route decision and entry registered
 2      tag lookup, entry written, wait row set, ``REQ`` registered
@@ -309,7 +309,7 @@ cycle  step
 5      read data after the falling edge, captured beside the macro
 6      header on the transmit pins, data crosses back
 7      first data beat on the transmit pins
-=====  ==========================================================
+=====  ============================================================
 
 Forwarding latency is therefore 6 cycles at the pins, against a limit of 8,
 when the grant is parked on the packet's source, and 7 when it is parked on the
@@ -329,13 +329,13 @@ bound D at 32 on the bridge side (``8 D <= 256``) and at 42 on the link sides
 bring the placed cell count nearest 86,000. The following table gives the
 trial counts (runs table, runs 1 and 6).
 
-=====  =================  =============  ==================
-D      synthesized cells  placed cells   flops
-=====  =================  =============  ==================
-20     62,077             72,800         23,224
-23     71,857             84,484         27,071
-24     75,339             about 88,500   28,410
-=====  =================  =============  ==================
+==  =================  ============  ======
+D   synthesized cells  placed cells  flops
+==  =================  ============  ======
+20  62,077             72,800        23,224
+23  71,857             84,484        27,071
+24  75,339             about 88,500  28,410
+==  =================  ============  ======
 
 D = 23 comes nearest, and is the depth of this release. It allows a credit
 round trip of up to 114 cycles at full rate.
@@ -346,14 +346,14 @@ round trip of up to 114 cycles at full rate.
 The queues hold most of the flops. The following table counts them for one
 source at D = 23.
 
-==========================  ==============  ======
-item                        formula         flops
-==========================  ==============  ======
-control packets             ``3 D x 64``    4,416
-destination, beats, state   ``3 D x 6``     414
-wait matrix                 ``2 D x D``     1,058
-age rows                    ``3 D x D``     1,587
-==========================  ==============  ======
+=========================  ============  =====
+item                       formula       flops
+=========================  ============  =====
+control packets            ``3 D x 64``  4,416
+destination, beats, state  ``3 D x 6``   414
+wait matrix                ``2 D x D``   1,058
+age rows                   ``3 D x D``   1,587
+=========================  ============  =====
 
 Three sources hold about 22,400 flops, and the rest of the core (input,
 output and crossing registers, tags, windows, registers) about 4,700.
@@ -376,13 +376,14 @@ to the capture register beside the macro.
 9.1 Outline
 -----------
 
-The outline is a rectangle of about 1.6:1, 2.83 x 1.77 mm (5.0 mm2) at the
-start, and is fixed at RTL freeze at 56% utilization within 7 mm2.
+The outline is a rectangle of about 1.6:1 at 56% utilization within 7 mm2.
 Utilization is the placed standard-cell area (without taps, fill and decap)
 over the core area outside the macros and their 10 um halos. The macros take
-3.04 mm2 by their LEFs and 3.39 mm2 with their halos, so a core of 5.0 mm2
-leaves about 1.6 mm2 for 0.95 mm2 of cells (59%); the outline grows to about
-5.1 mm2 for 56%.
+3.04 mm2 by their LEFs and 3.39 mm2 with their halos. At D = 23 the placed
+cells take 1.10 mm2 (run 7), which needs 1.96 mm2 outside the macros, so the
+outline is 2,912 x 1,820 um (5.30 mm2, 1.6:1, 56.2%). It is fixed at RTL
+freeze. Run 7 showed that this outline does not route on met1 to met4 (design
+review R15), so the outline is still open.
 
 9.2 Macros
 ----------
@@ -392,7 +393,8 @@ west, the columns are A's buffer (three 512x32), a mixed column (A's and B's
 fourth 512x32 and the bridge's fourth 256x32), the bridge's buffer (three
 256x32) and B's buffer (three 512x32). They fit in
 ``3 x 703 + 500 + 5 x 40 = 2,809`` um across and ``3 x 437 + 4 x 40 = 1,471``
-um down, with their halos, which leaves a south band of about 300 um. Every
+um down, with their halos. On the outline of section 9.1 the inner channels are
+90.6 um wide and the south band is 372 um tall (run 7). Every
 macro has pins on all four faces, so each face has a channel with placement
 rows at least 40 um wide, and no macro is flush with the die edge. Macros are
 placed in R0, MX, MY or R180 only, since a turn by 90 degrees puts their met4

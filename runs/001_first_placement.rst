@@ -3,9 +3,9 @@
 .. Run 1, first placement at full size
 .. ===========================================================================
 
-==================================
+===================================
 Run 1: first placement at full size
-==================================
+===================================
 
 The first netlist of the whole core (D = 20, 58,243 synthesized cells and
 23,227 flops, from RTL still in progress) was placed on the planned outline of
@@ -30,12 +30,12 @@ it to 4,832 (about 13,000 on two other seeds).
 
 The following table gives the effect of the density cap.
 
-=========================  =========
-global placement           overflow
-=========================  =========
-no cap                     17,712
-45% above the south row    4,832
-=========================  =========
+=======================  ========
+global placement         overflow
+=======================  ========
+no cap                   17,712
+45% above the south row  4,832
+=======================  ========
 
 Fix that followed: the density cap stays in the placement script, and the
 routability of the outline is followed up at the set queue depth (run 7).

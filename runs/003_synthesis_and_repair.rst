@@ -3,9 +3,9 @@
 .. Runs 2 to 5, closing placed setup
 .. ===========================================================================
 
-=====================================
+=======================================
 Runs 2 to 5: closing setup at placement
-=====================================
+=======================================
 
 With the RTL complete (D = 20), placed setup at ss missed by 1.58 ns. The
 worst paths ran through the pick-and-clear loop of the queues (``ahead`` rows
@@ -23,14 +23,14 @@ of delay), so the mapping, not the structure, set most of the delay.
 
 Three changes were tried, one run each.
 
-====  ====================================  =======  =========  ==================
-run   change                                WNS ns   TNS ns     kept
-====  ====================================  =======  =========  ==================
-2     none (medium effort)                  -1.576   -518.0
-3     synthesis at high effort              -1.468   -88.4      yes
-4     synthesis aimed 1.5 ns inside clock   -2.518   -779.0     no
-5     setup repair at placement             0.000    0.0        yes
-====  ====================================  =======  =========  ==================
+===  ===================================  ======  ======  ====
+run  change                               WNS ns  TNS ns  kept
+===  ===================================  ======  ======  ====
+2    none (medium effort)                 -1.576  -518.0
+3    synthesis at high effort             -1.468  -88.4   yes
+4    synthesis aimed 1.5 ns inside clock  -2.518  -779.0  no
+5    setup repair at placement            0.000   0.0     yes
+===  ===================================  ======  ======  ====
 
 Run 4 failed because the margin also applied to the port paths, which then
 could not meet, and synthesis relaxed the whole clock. Run 5 added

@@ -24,16 +24,16 @@ A scratch global route (signals on met1 to met4, adjustments 0.45, 0.35, 0.1
 and 0.1) did not come near routing. The following table gives the variants
 tried, one run each.
 
-=========================================  ========  ======  =======  ======  ======  ========
-variant                                    overflow  met1    met2     met3    met4    over 100%
-=========================================  ========  ======  =======  ======  ======  ========
-as placed                                  82,039    21,476  43,634   5,151   11,778  24.5%
-capture registers beside the macros        85,574    24,780  41,677   6,175   12,942  23.9%
-channels at 10% density, rows at 60%       93,055    33,503  41,221   7,463   10,868  29.8%
-routability-driven global placement        82,039    same    same     same    same    24.5%
-bridge macro moved west in its column      81,080    21,266  44,770   5,463   9,581   22.7%
-outline 3,040 x 1,900 um (46% util.)       46,788    10,378  28,339   2,278   5,793   9.0%
-=========================================  ========  ======  =======  ======  ======  ========
+=====================================  ========  ======  ======  =====  ======  =========
+variant                                overflow  met1    met2    met3   met4    over 100%
+=====================================  ========  ======  ======  =====  ======  =========
+as placed                              82,039    21,476  43,634  5,151  11,778  24.5%
+capture registers beside the macros    85,574    24,780  41,677  6,175  12,942  23.9%
+channels at 10% density, rows at 60%   93,055    33,503  41,221  7,463  10,868  29.8%
+routability-driven global placement    82,039    same    same    same   same    24.5%
+bridge macro moved west in its column  81,080    21,266  44,770  5,463  9,581   22.7%
+outline 3,040 x 1,900 um (46% util.)   46,788    10,378  28,339  2,278  5,793   9.0%
+=====================================  ========  ======  ======  =====  ======  =========
 
 Diagnosis. Most overflow is vertical (met2 and met4) in the five channels
 between the macro columns. From the route guides, 1,083 nets cross the south

@@ -3,9 +3,9 @@
 .. Table of the layout runs
 .. ===========================================================================
 
-===========================
+=================
 Abergele-HTT runs
-===========================
+=================
 
 Every run of the flow that decided something is listed below, failed ones
 too, with a record of its own. Timing is at ss, 1.60 V, 100 C in the ``func``
@@ -13,17 +13,19 @@ mode with ideal clocks and placement parasitics, unless the record says
 otherwise. Cells are placed standard cells without taps, fill and decap; area
 is their area.
 
-====  ======  ==========  =======  =========  ======  ========  =====  ===========  ==========================================
-run   D       stage       WNS ns   TNS ns     hold    overflow  DRC    cells        change
-====  ======  ==========  =======  =========  ======  ========  =====  ===========  ==========================================
-1     20      placement   -2.196   -353.4     n/a     17,712    n/a    about 70,000 first full-size placement, early RTL
-2     20      placement   -1.576   -518.0     n/a     n/a       n/a    about 72,800 RTL complete
-3     20      placement   -1.468   -88.4      n/a     n/a       n/a    about 72,800 synthesis at high effort
-4     20      placement   -2.518   -779.0     n/a     n/a       n/a    n/a          synthesis aimed 1.5 ns inside the clock
-5     20      placement   0.000    0.0        n/a     n/a       n/a    about 73,000 setup repair at placement
-6     23      placement   0.000    0.0        n/a     n/a       n/a    84,484       queue depth set to 23
-7     23      placement   0.000    0.0        n/a     82,039    n/a    84,006       outline 2,912 x 1,820 um, repair keeps scan
-====  ======  ==========  =======  =========  ======  ========  =====  ===========  ==========================================
+===  ==  ============  ======  ======  =======  ========  ===  ============  ===========================================
+run  D   stage         WNS ns  TNS ns  hold ns  overflow  DRC  cells         change
+===  ==  ============  ======  ======  =======  ========  ===  ============  ===========================================
+1    20  placement     -2.196  -353.4  n/a      17,712    n/a  about 70,000  first full-size placement, early RTL
+2    20  placement     -1.576  -518.0  n/a      n/a       n/a  about 72,800  RTL complete
+3    20  placement     -1.468  -88.4   n/a      n/a       n/a  about 72,800  synthesis at high effort
+4    20  placement     -2.518  -779.0  n/a      n/a       n/a  n/a           synthesis aimed 1.5 ns inside the clock
+5    20  placement     0.000   0.0     n/a      n/a       n/a  about 73,000  setup repair at placement
+6    23  placement     0.000   0.0     n/a      n/a       n/a  84,484        queue depth set to 23
+7    23  placement     0.000   0.0     n/a      82,039    n/a  84,006        outline 2,912 x 1,820 um, repair keeps scan
+8    23  global route  -2.137  -255.6  -0.649   141,194   n/a  95,259        capture registers moved, clock tree
+9g   23  placement     0.000   0.0     n/a      787       n/a  about 84,000  logic below the south row, 2,912 x 2,000 um
+===  ==  ============  ======  ======  =======  ========  ===  ============  ===========================================
 
 Overflow is the global router's total on met1 to met4, where a scratch global
 route was run; n/a marks a run that stopped before global routing.
