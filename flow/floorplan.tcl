@@ -83,24 +83,34 @@ set row_height [$row_site getHeight]
 set halo [dbu $macro_halo]
 set channel [dbu $macro_channel]
 
-# Edge columns keep one channel to the core edge; the rest of the width is
-# shared equally between the inner channels.
+# Edge columns keep one channel to the core edge. The inner gaps come from
+# the settings, and the last one takes the rest of the width.
 set edge_space [expr {$halo + $channel + $site_width}]
-set used [expr {2 * $edge_space}]
-foreach width $column_widths {
-    incr used $width
-}
 set column_count [llength $macro_columns]
-set inner_space [expr {($core_ux - $core_lx - $used) / ($column_count - 1)}]
-if {$inner_space < 2 * $halo + $channel + 2 * $site_width} {
-    error "outline too narrow: inner channels of [microns $inner_space] um"
+if {[llength $column_gaps] != $column_count - 2} {
+    error "column_gaps holds [llength $column_gaps] gaps, [expr {$column_count - 2}] wanted"
+}
+set rest [expr {$core_ux - $core_lx - 2 * $edge_space}]
+foreach width $column_widths {
+    incr rest -$width
+}
+set gaps {}
+foreach gap $column_gaps {
+    lappend gaps [dbu $gap]
+    incr rest -[dbu $gap]
+}
+lappend gaps $rest
+foreach gap $gaps {
+    if {$gap < 2 * $halo + $channel + 2 * $site_width} {
+        error "outline too narrow: column gaps of [join [lmap gap $gaps {microns $gap}] {, }] um"
+    }
 }
 
 set column_x {}
 set x [expr {$core_lx + $edge_space}]
-foreach width $column_widths {
+foreach width $column_widths gap [concat $gaps 0] {
     lappend column_x [expr {$core_lx + (($x - $core_lx + $site_width - 1) / $site_width) * $site_width}]
-    set x [expr {$x + $width + $inner_space}]
+    set x [expr {$x + $width + $gap}]
 }
 
 # Rows hang from the north, each top edge on the macro step
@@ -119,7 +129,9 @@ if {$limit - $core_ly < $channel} {
 
 # Neighbours alternate orientation so that like faces share a channel. The
 # south row stands in R0, its port 0 facing the south band. A narrower macro
-# keeps to the east side of its column, toward the bridge's own column.
+# keeps to the west side of its column. In the mixed column this leaves the
+# bridge macro's spare width beside the gap to the bridge column, where the
+# write wires of both columns run.
 for {set column 0} {$column < $column_count} {incr column} {
     for {set row 0} {$row < $row_count} {incr row} {
         set inst [dict get $macros [lindex $macro_columns $column $row]]
@@ -127,8 +139,7 @@ for {set column 0} {$column < $column_count} {incr column} {
         set mirror_x [expr {($row_count - 1 - $row) % 2}]
         set mirror_y [expr {$column % 2}]
         set orient [lindex {R0 MX MY R180} [expr {$mirror_x + 2 * $mirror_y}]]
-        set spare [expr {[lindex $column_widths $column] - [$master getWidth]}]
-        set x [expr {[lindex $column_x $column] + ($spare / $site_width) * $site_width}]
+        set x [lindex $column_x $column]
         set y [expr {[lindex $row_top $row] - [$master getHeight]}]
         place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] \
             -orientation $orient -exact
@@ -138,8 +149,9 @@ for {set column 0} {$column < $column_count} {incr column} {
 }
 
 set band [expr {[lindex $row_top end] - [lindex $row_heights end] - $core_ly}]
-puts [format "floorplan  columns at %s um, inner channels %.2f um" \
-          [join [lmap x $column_x {format %.2f [microns $x]}] ", "] [microns $inner_space]]
+puts [format "floorplan  columns at %s um, gaps %s um" \
+          [join [lmap x $column_x {format %.2f [microns $x]}] ", "] \
+          [join [lmap gap $gaps {format %.2f [microns $gap]}] ", "]]
 puts [format "floorplan  row tops at %s um, south band %.2f um" \
           [join [lmap y $row_top {format %.2f [microns $y]}] ", "] [microns $band]]
 

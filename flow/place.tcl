@@ -22,20 +22,20 @@ set block [ord::get_db_block]
 set scan_enable_net [get_nets [[[$block findBTerm scan_en] getNet] getName]]
 set_dont_touch $scan_enable_net
 
-# Only the channels carry wires past the two upper macro rows, so global
-# placement fills the area above the south row only partly and keeps the
-# rest of the logic in the south band. The cap is lifted before
-# legalization, which would take it for a hard blockage.
-set south_row_top [[$block getCoreArea] yMax]
+# Wires from logic beside or above the south macro row cross the macro rows
+# through the channels, which then overflow. A hard blockage keeps global
+# placement below the lower halo edge of that row. The cells beside the
+# macros are moved there afterwards, and the blockage is lifted before
+# repair and legalization.
+set south_row_bottom [[$block getCoreArea] yMax]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set south_row_top [expr {min($south_row_top, [[$inst getBBox] yMax])}]
+        set south_row_bottom [expr {min($south_row_bottom, [[$inst getBBox] yMin])}]
     }
 }
 set core [$block getCoreArea]
 set upper [odb::dbBlockage_create $block [$core xMin] \
-               [expr {$south_row_top + [ord::microns_to_dbu $macro_halo]}] [$core xMax] [$core yMax]]
-$upper setMaxDensity $upper_density
+               [expr {$south_row_bottom - [ord::microns_to_dbu $macro_halo]}] [$core xMax] [$core yMax]]
 
 # Timing-driven placement buffers the long read data nets, after which the
 # register that captures a bit is no longer the pin's only load and is left

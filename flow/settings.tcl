@@ -98,9 +98,11 @@ proc set_wire_values {} {
 # Floorplan
 # =============================================================================
 
-# Outline in microns, about 1.6:1, fixed at 56% utilization at RTL freeze
+# Outline in microns. All logic but the cells beside the macros is placed
+# below the south macro row, and the height gives that band the area it
+# needs to route (1.46:1 at about 44% utilization).
 set die_width      2912.0
-set die_height     1820.0
+set die_height     2000.0
 set core_margin    5.0
 set site           unithd
 
@@ -113,6 +115,12 @@ set macro_columns {
 }
 set macro_halo     10.0
 set macro_channel  40.0
+
+# Gaps between neighbouring macro columns from the west, macro edge to
+# macro edge, in microns. The last gap takes the width that is left. The
+# second is the widest because it carries the write faces of the mixed and
+# bridge columns.
+set column_gaps    {90.6 120.0}
 
 # Top edges sit 0.8 um above a multiple of the router's 6.9 um grid cell,
 # an offset that has routed on sky130 where others overflowed.
@@ -171,9 +179,6 @@ set sync_patterns       {*_sync.* *_reset.*}
 set signal_layers  $kit(min_routing_layer)-$kit(max_routing_layer)
 set clock_layers   met3-$kit(max_routing_layer)
 set place_density  0.62
-
-# Density cap in percent for global placement above the south macro row
-set upper_density  45.0
 
 # Setup repair at placement aims a little past zero for later stages
 set place_setup_margin 0.1

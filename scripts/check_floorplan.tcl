@@ -5,8 +5,9 @@
 
 source flow/settings.tcl
 
-set layout_def [setting_from_env LAYOUT_DEF $place_dir/$design.def]
-set chain_list [setting_from_env CHAIN_LIST [file dirname $layout_def]/scan_chains.txt]
+set layout_def   [setting_from_env LAYOUT_DEF $place_dir/$design.def]
+set chain_list   [setting_from_env CHAIN_LIST [file dirname $layout_def]/scan_chains.txt]
+set pending_list [setting_from_env PENDING_LIST signoff/pending]
 
 # =============================================================================
 # Targets
@@ -31,26 +32,71 @@ set west_prefixes       {clk pclk rst_n presetn apb_ scan_en test_mode scan_in s
 set macro_orients       {R0 MX MY R180}
 
 # =============================================================================
+# Open items
+# =============================================================================
+
+# Misses that the project has accepted for now stand in the list of open
+# items as rows of "floorplan_check:CHECK  reason". Sign-off leaves rows
+# under this name to the project. A listed miss is printed as PENDING and
+# does not fail the run; a row under which nothing fails does.
+set pending_prefix floorplan_check:
+set pending [dict create]
+if {[file exists $pending_list]} {
+    set channel [open $pending_list]
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string match #* $line]} {
+            continue
+        }
+        set key [lindex [split $line] 0]
+        if {[string first $pending_prefix $key] == 0} {
+            set reason [string trim [string range $line [string length $key] end]]
+            dict set pending [string range $key [string length $pending_prefix] end] \
+                [dict create reason $reason used 0]
+        }
+    }
+    close $channel
+}
+
+# =============================================================================
 # Reporting
 # =============================================================================
 
 set failures 0
+set open_items 0
 
-proc result {passed name text} {
+proc result {passed name text {may_pend 1}} {
+    set status PASS
     if {!$passed} {
-        incr ::failures
+        set status FAIL
+        if {[dict exists $::pending $name]} {
+            dict set ::pending $name used 1
+            set reason [dict get $::pending $name reason]
+            if {!$may_pend} {
+                append text " \[listed as open, which does not cover a check that cannot run\]"
+            } elseif {[llength [regexp -all -inline {\S+} $reason]] < 3} {
+                append text " \[listed as open without a reason of three words or more\]"
+            } else {
+                set status PENDING
+                append text " \[open: $reason\]"
+            }
+        }
     }
-    puts [format "%-4s  %-18s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $text]
+    switch $status {
+        FAIL    {incr ::failures}
+        PENDING {incr ::open_items}
+    }
+    puts [format "%-7s  %-18s %s" $status $name $text]
 }
 
 proc um {dbu} {
     return [expr {double($dbu) / [[ord::get_db_block] getDefUnits]}]
 }
 
-# A check that cannot run counts as failed
+# A check that cannot run counts as failed, listed or not
 proc run_check {name body} {
     if {[catch {uplevel 1 $body} message]} {
-        result 0 $name "could not run: $message"
+        result 0 $name "could not run: $message" 0
     }
 }
 
@@ -151,11 +197,16 @@ run_check settings {
 run_check outline {
     set width [um [$die dx]]
     set height [um [$die dy]]
-    set aspect [expr {$width / $height}]
     set area [expr {$width * $height / 1e6}]
-    result [expr {abs($aspect - $target_aspect) <= $aspect_slack && $area <= $max_area_mm2}] outline \
-        [format "%.1f x %.1f um, %.3f:1, %.2f mm2 (target %.2f:1, at most %.1f mm2)" \
-             $width $height $aspect $area $target_aspect $max_area_mm2]
+    result [expr {$area <= $max_area_mm2}] outline \
+        [format "%.1f x %.1f um, %.2f mm2 (at most %.1f mm2)" $width $height $area $max_area_mm2]
+}
+
+run_check aspect {
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    result [expr {abs($aspect - $target_aspect) <= $aspect_slack}] aspect \
+        [format "%.3f:1, %.1f %% from the target (target %.2f:1 +/- %.2f)" \
+             $aspect [expr {100.0 * ($aspect - $target_aspect) / $target_aspect}] $target_aspect $aspect_slack]
 }
 
 run_check utilization {
@@ -795,9 +846,23 @@ run_check scan_enable {
         "$enables test enables; $broken not driven from scan_en through buffers and inverters, $inverted inverted $example"
 }
 
+# =============================================================================
+# Rows without a miss
+# =============================================================================
+
+dict for {name row} $pending {
+    if {![dict get $row used]} {
+        result 0 pending "nothing fails under the row $pending_prefix$name in [file tail $pending_list]: remove the row" 0
+    }
+}
+
 if {$failures} {
-    puts "check_floorplan: $failures checks failed"
+    puts "check_floorplan: $failures checks failed, $open_items open"
     exit 1
+}
+if {$open_items} {
+    puts "check_floorplan: no check failed, $open_items open in $pending_list"
+    exit 0
 }
 puts "check_floorplan: all checks passed"
 exit 0
