@@ -148,9 +148,13 @@ i's ``PassPW`` is set. When a posted entry is picked, its column is cleared in
 every row in the same cycle.
 
 Each channel has an age matrix: ``O[i][j]`` is set when entry j of the same
-channel was valid and pending when entry i was written. The head of a channel
-for a destination is its pending entry for that destination with no older
-pending entry for the same destination.
+channel was valid and pending, and is not picked, in the cycle in which entry
+i is written. A pick of entry j clears column j in every row, in the same
+cycle. The head of a channel for a destination is its pending entry for that
+destination with no older pending entry for the same destination. Without the
+column clear, an entry that is reused while an older row still holds its bit
+makes two entries each older than the other, and the channel deadlocks (the
+ordering models, *Abergele-HTT tunnel core: ordering models*, section 5).
 
 5.3 Request flags and grants
 ----------------------------
@@ -166,7 +170,10 @@ that cannot be used.
 
 Each transmit unit holds a grant register (source, valid, channel mask) and a
 credit counter for each channel. The channel mask is registered every cycle as
-the channels whose counters, after any consume of that cycle, are non-zero. A
+the channels whose counters, after the consume message and the credit pulses
+of that cycle, are non-zero; a mask read before the consume lets a second
+packet leave on the credit that the first one took (ordering models,
+section 5). A
 grant lets its holder send one packet of a channel in the mask. After a pick
 in cycle t of a packet with b data beats, the port carries that packet from
 cycle t+3 to t+3+b, so the transmit unit registers its next grant no earlier
@@ -435,6 +442,37 @@ gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind a wrapper, with the test
 enable from ``scan_en``. Scan flops are swapped in after the floorplan and
 stitched by location after the first global placement. The macros are not
 scanned.
+
+10.1 Netlist simulations
+------------------------
+
+Two simulations of the placed netlist check what sign-off does not trace.
+They use the kit's functional cell models with 1 ns from clock to output on
+every flop and no other delay, and the kit's SRAM models, and start with every
+register and memory unknown. The following table gives them.
+
+===============  ===================================================  ==============================================
+target           stimulus                                             passes when
+===============  ===================================================  ==============================================
+``scan_sim``     ``shift`` mode with both resets high, and ``clk``    Each chain's output equals its input delayed
+                 and ``pclk`` in phase at 40 ns. Each chain takes     by exactly its listed length, with no x, over
+                 alternating bits, a single one at an offset of its   its length plus at least 64 bits.
+                 own, then alternating bits of the other phase.
+``xprop_sim``    ``func`` mode. Both resets are low until 203 ns      No control output is x or z, and data is
+                 with the clocks running. After 300 idle ``clk``      known whenever its qualifier is high. The
+                 cycles ``ID`` and ``STATUS`` are read over APB.      reads return the reset values, and each
+                 Idle inputs are 0 in one run and x in another.       receive credit bit pulses D times.
+``sim_cases``    Faulty netlist copies from ``tests/cases``.          Each copy fails as its case file expects.
+===============  ===================================================  ==============================================
+
+The control outputs are every ``*_valid``, ``*_ctl`` and ``*_credit`` output,
+``apb_pready`` and ``apb_pslverr``. The ``clk`` domain counts as released at
+the second rising edge after ``rst_n`` rises (edge 22, 215 ns), and the
+``pclk`` domain at the second after ``presetn`` rises (edge 10, 241.2 ns).
+Outputs are sampled at every falling edge of their clock from then on. A
+lockup latch adds no cycle, so a chain's shift length is its count of flops.
+Two flops of one chain that trade places leave a shift register of the same
+length, which no shift test can see.
 
 11. Size
 ========
