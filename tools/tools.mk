@@ -33,6 +33,12 @@ SIM_VERSION   = $(SIM) --version
 # Arguments: -f FILE_LIST --top TOP --seed N
 SIM_RUN       = $(SIM) sim
 
+# Netlists: the kit's functional cell models without timing, and one unit of
+# delay from clock to output on every flop, so that data never overtakes a
+# clock through its buffers and gates in zero time.
+# Arguments: -f FILE_LIST --top TOP
+SIM_GATE_RUN  = $(SIM) sim -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 --timescale 1ns/1ps --threads $(SIM_THREADS)
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
