@@ -37,6 +37,11 @@ step function signoff run signoff/htt_tunnel.toml --only lock,design,bench,cover
 step place make place THREADS="$threads"
 step floorplan_targets make check_floorplan THREADS="$threads"
 
+# Scan chains and reset unknowns on the placed netlist
+step scan_sim make scan_sim
+step xprop_sim make xprop_sim
+step sim_cases make sim_cases
+
 # Constraints and taps on the placed design
 step early signoff run signoff/htt_tunnel.toml --early build/place/htt_tunnel.def \
     --out build/signoff-early -j "$threads"
