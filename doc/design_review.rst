@@ -91,16 +91,16 @@ S3   high      ``presetn`` falls 5 ns before the ``clk``    The handshake's addr
 
 The placed runs added one finding, given in the following table.
 
-===  ========  ============================================  =============================================  ======================================
-no.  severity  failing case                                  fix                                            test or run
-===  ========  ============================================  =============================================  ======================================
-R15  high      At 56% utilization the south band (1.05 mm2)  Open. Logic is to be kept below the south      Run 7: global-route overflow 82,039;
-               cannot hold the cells (1.10 mm2), so 28% of   macro row apart from the registers beside the  1,083 nets cross the south row against
-               them sit in the channels; with the SRAMs'     macros, with the outline grown to give the     about 860 channel tracks.
-               own 620 crossing wires, 1,083 nets cross the  band that area; the outline target is held
-               south macro row through channels of about     against routability in the next layout runs.
+===  ========  ============================================  ==============================================  =========================================
+no.  severity  failing case                                  fix                                             test or run
+===  ========  ============================================  ==============================================  =========================================
+R15  high      At 56% utilization the south band (1.05 mm2)  All logic is kept below the south macro row     Runs 7, 9 and 10: global-route overflow
+               cannot hold the cells (1.10 mm2), so 28% of   but the registers beside the macros; the        82,039 before; 787 at placement and 2,159
+               them sit in the channels; with the SRAMs'     bridge's fourth macro moves west in its         after the clock tree with the fix.
+               own 620 crossing wires, 1,083 nets cross the  column; the outline grows to 2,912 x 2,000 um,
+               south macro row through channels of about     missing 1.6:1 and 56% (listed as open).
                860 tracks on met1 to met4.
-===  ========  ============================================  =============================================  ======================================
+===  ========  ============================================  ==============================================  =========================================
 
 Budgets recomputed by the review and found to hold: the port budgets (at
 least 4 ns of slack), the SRAM read after the falling edge (0.58 ns against a

@@ -383,14 +383,23 @@ to the capture register beside the macro.
 9.1 Outline
 -----------
 
-The outline is a rectangle of about 1.6:1 at 56% utilization within 7 mm2.
-Utilization is the placed standard-cell area (without taps, fill and decap)
-over the core area outside the macros and their 10 um halos. The macros take
-3.04 mm2 by their LEFs and 3.39 mm2 with their halos. At D = 23 the placed
-cells take 1.10 mm2 (run 7), which needs 1.96 mm2 outside the macros, so the
-outline is 2,912 x 1,820 um (5.30 mm2, 1.6:1, 56.2%). It is fixed at RTL
-freeze. Run 7 showed that this outline does not route on met1 to met4 (design
-review R15), so the outline is still open.
+The specification asks for a rectangle of about 1.6:1 at 56% utilization
+within 7 mm2. Utilization is the placed standard-cell area (without taps, fill
+and decap) over the core area outside the macros and their 10 um halos. The
+macros take 3.04 mm2 by their LEFs and 3.39 mm2 with their halos, and at
+D = 23 the placed cells take 1.09 mm2.
+
+At 56% (2,912 x 1,820 um) the south band could not hold the cells, the rest
+spilled into the channels, and global route overflowed by 82,039 (run 7,
+design review R15). All logic is therefore kept below the south macro row,
+apart from the registers and buffers beside the macros, and the band is made
+tall enough to hold it at about 68% density. The outline is 2,912 x 2,000 um
+(5.82 mm2), which routes globally with 787 overflow at placement and 2,159
+after the clock tree (runs 9 and 10). It keeps the 7 mm2 limit and misses two
+targets, which stay listed as open: the aspect ratio is 1.456:1 and the
+utilization 44.0%. While the logic stays below the south row, utilization
+tops out near 45%, because the channels count as about 0.9 mm2 of free area
+and hold only the registers beside the macros.
 
 9.2 Macros
 ----------
@@ -401,7 +410,10 @@ fourth 512x32 and the bridge's fourth 256x32), the bridge's buffer (three
 256x32) and B's buffer (three 512x32). They fit in
 ``3 x 703 + 500 + 5 x 40 = 2,809`` um across and ``3 x 437 + 4 x 40 = 1,471``
 um down, with their halos. On the outline of section 9.1 the inner channels are
-90.6 um wide and the south band is 372 um tall (run 7). Every
+90.6, 120.0 and 61.1 um wide from the west, and the south band is 552 um tall
+(run 10). The bridge's fourth macro stands at the west side of the mixed
+column, which leaves 203 um free beside the channel that carries the write
+faces of the mixed and bridge columns. Every
 macro has pins on all four faces, so each face has a channel with placement
 rows at least 40 um wide, and no macro is flush with the die edge. Macros are
 placed in R0, MX, MY or R180 only, since a turn by 90 degrees puts their met4
@@ -435,7 +447,7 @@ separate macro tree.
 10. Test
 ========
 
-The design has full scan, 16 chains of about 1,400 flops each, shifted at
+The design has full scan, 16 chains of 1,691 or 1,692 flops each, shifted at
 25 MHz. A chain holds flops of one clock domain, or has a lockup latch where
 the domain changes, and no chain ends on a synchronizer's first stage. Clock
 gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind a wrapper, with the test
@@ -451,19 +463,19 @@ They use the kit's functional cell models with 1 ns from clock to output on
 every flop and no other delay, and the kit's SRAM models, and start with every
 register and memory unknown. The following table gives them.
 
-===============  ===================================================  ==============================================
-target           stimulus                                             passes when
-===============  ===================================================  ==============================================
-``scan_sim``     ``shift`` mode with both resets high, and ``clk``    Each chain's output equals its input delayed
-                 and ``pclk`` in phase at 40 ns. Each chain takes     by exactly its listed length, with no x, over
-                 alternating bits, a single one at an offset of its   its length plus at least 64 bits.
-                 own, then alternating bits of the other phase.
-``xprop_sim``    ``func`` mode. Both resets are low until 203 ns      No control output is x or z, and data is
-                 with the clocks running. After 300 idle ``clk``      known whenever its qualifier is high. The
-                 cycles ``ID`` and ``STATUS`` are read over APB.      reads return the reset values, and each
-                 Idle inputs are 0 in one run and x in another.       receive credit bit pulses D times.
-``sim_cases``    Faulty netlist copies from ``tests/cases``.          Each copy fails as its case file expects.
-===============  ===================================================  ==============================================
+=============  ==================================================  =============================================
+target         stimulus                                            passes when
+=============  ==================================================  =============================================
+``scan_sim``   ``shift`` mode with both resets high, and ``clk``   Each chain's output equals its input delayed
+               and ``pclk`` in phase at 40 ns. Each chain takes    by exactly its listed length, with no x, over
+               alternating bits, a single one at an offset of its  its length plus at least 64 bits.
+               own, then alternating bits of the other phase.
+``xprop_sim``  ``func`` mode. Both resets are low until 203 ns     No control output is x or z, and data is
+               with the clocks running. After 300 idle ``clk``     known whenever its qualifier is high. The
+               cycles ``ID`` and ``STATUS`` are read over APB.     reads return the reset values, and each
+               Idle inputs are 0 in one run and x in another.      receive credit bit pulses D times.
+``sim_cases``  Faulty netlist copies from ``tests/cases``.         Each copy fails as its case file expects.
+=============  ==================================================  =============================================
 
 The control outputs are every ``*_valid``, ``*_ctl`` and ``*_credit`` output,
 ``apb_pready`` and ``apb_pslverr``. The ``clk`` domain counts as released at
