@@ -154,7 +154,7 @@ foreach {iterm port} $macro_clock_pins {
     $iterm connect $parent
     insert_buffer -buffer_cell $cts_macro_cell -load_pins [get_pins $pin_name] \
         -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] \
-        -buffer_name macro_clock -net_name macro_clock
+        -buffer_name macro_clock -net_name macro_clock_net
     puts [format "macro clock  %-40s beside %-24s %6.1f um away, on %s" \
               $pin_name [$buffer getName] [expr {double($distance) / $dbu}] [$parent getName]]
 }

@@ -1,16 +1,18 @@
 # ==============================================================================
 # layout.mk
-# Layout stages of htt_tunnel, floorplan to global route
+# Layout stages of htt_tunnel, floorplan to GDS
 # ==============================================================================
 
-.PHONY: floorplan place check_floorplan cts groute
+.PHONY: floorplan place check_floorplan cts groute route gds
 
 FLOORPLAN_DIR := build/floorplan
 PLACE_DIR     := build/place
 CTS_DIR       := build/cts
 GROUTE_DIR    := build/groute
+ROUTE_DIR     := build/route
 FUNC_SDC      := constraints/func.sdc
 OPENROAD      ?= openroad
+KLAYOUT       ?= klayout
 
 # Layout pictures come from the open tool, since the router draws none
 PICTURE_RUN    = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
@@ -85,9 +87,52 @@ $(GROUTE_DIR)/htt_tunnel.odb: $(GROUTE_DIR)/inputs.sha
 groute: $(GROUTE_DIR)/htt_tunnel.odb
 
 # ------------------------------------------------------------------------------
+# Detailed route: repair on global routes, antennas, routing, fill, extraction
+# ------------------------------------------------------------------------------
+
+# A stopped run goes on with ROUTE_RESUME=detail (from the repaired database)
+# or finish (from the routed one).
+$(ROUTE_DIR)/inputs.sha: $(GROUTE_DIR)/htt_tunnel.odb
+$(ROUTE_DIR)/inputs.sha: STAGE_COMMAND = $(PNR_RUN) flow/route.tcl $(shell $(PNR_VERSION))
+$(ROUTE_DIR)/inputs.sha: STAGE_INPUTS = $(GROUTE_DIR)/inputs.sha flow/settings.tcl flow/route.tcl \
+    scripts/clock_report.tcl $(FUNC_SDC) constraints/common.sdc $(wildcard flow/layer_rc.tcl) \
+    $(wildcard tools/route_options.tcl)
+
+$(ROUTE_DIR)/htt_tunnel.odb: $(ROUTE_DIR)/inputs.sha
+	rm -f $@ $(ROUTE_DIR)/htt_tunnel.def $(ROUTE_DIR)/htt_tunnel.v $(ROUTE_DIR)/htt_tunnel.spef \
+	    $(ROUTE_DIR)/htt_tunnel.gds $(ROUTE_DIR)/summary.txt
+	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
+	grep -E 'DRT-019[59]' $(ROUTE_DIR)/route.log > $(ROUTE_DIR)/drc_iterations.txt || true
+	LAYOUT_DEF=$(ROUTE_DIR)/htt_tunnel.def LAYOUT_PICTURE=$(ROUTE_DIR)/htt_tunnel.png \
+	    $(PICTURE_RUN) > $(ROUTE_DIR)/picture.log 2>&1
+
+route: $(ROUTE_DIR)/htt_tunnel.odb
+
+# ------------------------------------------------------------------------------
+# GDS: the routed DEF with the cells' and SRAMs' layouts
+# ------------------------------------------------------------------------------
+
+$(ROUTE_DIR)/htt_tunnel.gds: $(ROUTE_DIR)/htt_tunnel.odb flow/gds.py
+	rm -f $@
+	$(KLAYOUT) -zz -r flow/gds.py -rd kit=$(SETUP_DIR)/kit.tcl \
+	    -rd lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	    -rd def_file=$(ROUTE_DIR)/htt_tunnel.def -rd gds_file=$@ 2>&1 | tee $(ROUTE_DIR)/gds.log
+
+gds: $(ROUTE_DIR)/htt_tunnel.gds
+
+# ------------------------------------------------------------------------------
 # Floorplan and scan targets on the placed design
 # ------------------------------------------------------------------------------
 
 check_floorplan: $(PLACE_DIR)/htt_tunnel.odb
 	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(PLACE_DIR)/check_floorplan.log
+
+# ------------------------------------------------------------------------------
+# Picture for the README, from the placed design
+# ------------------------------------------------------------------------------
+
+.PHONY: picture
+picture: $(PLACE_DIR)/htt_tunnel.odb
+	LAYOUT_DEF=$(PLACE_DIR)/htt_tunnel.def LAYOUT_PICTURE=doc/layout.png LAYOUT_WIDTH=720 \
+	    $(PICTURE_RUN) > $(PLACE_DIR)/readme_picture.log 2>&1

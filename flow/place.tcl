@@ -170,7 +170,7 @@ foreach macro [$block getInsts] {
         }
         set name sram_input_[$macro getId]_[incr buffered]
         set buffer [odb::dbInst_create $block $buffer_master $name]
-        set local_net [odb::dbNet_create $block $name]
+        set local_net [odb::dbNet_create $block ${name}_net]
         foreach iterm $pins {
             $iterm connect $local_net
         }

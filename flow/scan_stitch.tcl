@@ -181,7 +181,7 @@ set test_mode [[$block findBTerm test_mode] getNet]
 proc port_gate {name input beside} {
     set block [ord::get_db_block]
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_gate] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     [$gate findITerm A] connect $input
     [$gate findITerm B] connect $::test_mode
     [$gate findITerm X] connect $output
@@ -286,7 +286,7 @@ proc buffer_level {loads level} {
         set group [lrange $ordered $first [expr {$first + $::scan_enable_fanout - 1}]]
         set name scan_enable_${level}_[llength $drivers]
         set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         [output_iterm $buffer] connect $net
         set x 0
         set y 0

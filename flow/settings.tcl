@@ -22,6 +22,7 @@ set floorplan_dir  [setting_from_env FLOORPLAN_DIR build/floorplan]
 set place_dir      [setting_from_env PLACE_DIR build/place]
 set cts_dir        [setting_from_env CTS_DIR build/cts]
 set groute_dir     [setting_from_env GROUTE_DIR build/groute]
+set route_dir      [setting_from_env ROUTE_DIR build/route]
 
 # Views of the set-up
 source $setup_dir/kit.tcl
@@ -226,3 +227,37 @@ set groute_adjustments {
     met3  0.1
     met4  0.1
 }
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# Extraction rules of the platform
+set rc_rules       $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+
+# Repair on the global routes, in rounds of repair and a full new route,
+# until both corners meet or the rounds run out. Hold aims at 0.1 ns
+# because a new global route alone moved fast-corner hold by up to 0.09 ns.
+set route_repair_rounds 3
+set route_setup_margin  0.05
+set route_hold_margin   0.1
+
+# Slew and load limits keep 10% in hand for what detailed routing adds
+set route_slew_margin   10
+
+# Ports that the functional constraints hold by case analysis
+set case_ports     {scan_en test_mode}
+
+# Antenna repair keeps 30% below the allowed ratios
+set antenna_diode  sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# A tie cell beside some cells breaks npc.2 in the deck, so it keeps one
+# site free on either side in every legalization from here on.
+set tie_cell       sky130_fd_sc_hd__conb_1
+set tie_padding    1
+
+# Detailed routing and fill
+set droute_iterations 64
+set filler_cells   {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2
+                    sky130_fd_sc_hd__fill_1}

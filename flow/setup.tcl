@@ -161,13 +161,44 @@ foreach sram $srams {
 }
 
 # ------------------------------------------------------------------------------
+# Standard-cell LEF with diodes of diffusion alone
+# ------------------------------------------------------------------------------
+
+# The kit's LEF gives the diode's pin a gate area as large as its diffusion,
+# so the antenna check divides each wire by that gate too, and passed nets
+# up to 3.7 times over the ratio that the platform's LEF allows, whose diode
+# is diffusion alone. The gate area of antenna cells is taken out.
+set name sky130_fd_sc_hd.lef
+set kept {}
+set removed 0
+set antenna_cell 0
+foreach line [split [read_file [file join $cell_dir lef $name]] \n] {
+    if {[regexp {^\s*MACRO\s} $line]} {
+        set antenna_cell 0
+    }
+    if {[regexp {^\s*CLASS\s+CORE\s+ANTENNACELL\s*;} $line]} {
+        set antenna_cell 1
+    }
+    if {$antenna_cell && [regexp {^\s*ANTENNAGATEAREA\s} $line]} {
+        incr removed
+        continue
+    }
+    lappend kept $line
+}
+if {!$removed} {
+    error "$name: no antenna cell with a gate area found"
+}
+write_file [file join $out_dir $name] [join $kept \n]
+puts [format "setup: %-50s %3d antenna cell gate areas removed" $name $removed]
+
+# ------------------------------------------------------------------------------
 # Unchanged views
 # ------------------------------------------------------------------------------
 
 # Copied so that the set-up folder holds every view that the flow reads.
 set tech_lef [file join $cell_dir techlef sky130_fd_sc_hd__nom.tlef]
 set cell_lef [list [file join $cell_dir lef sky130_fd_sc_hd.lef] [file join $cell_dir lef sky130_ef_sc_hd.lef]]
-foreach view [concat [list $tech_lef] $cell_lef] {
+foreach view [list $tech_lef [lindex $cell_lef 1]] {
     write_file [file join $out_dir [file tail $view]] [read_file $view]
     puts [format "setup: %-50s copied" [file tail $view]]
 }
