@@ -26,6 +26,7 @@ run  D   stage         WNS ns  TNS ns  hold ns  overflow  DRC  cells         cha
 8    23  global route  -2.137  -255.6  -0.649   141,194   n/a  95,259        capture registers moved, clock tree
 9g   23  placement     0.000   0.0     n/a      787       n/a  about 84,000  logic below the south row, 2,912 x 2,000 um
 10   23  global route  -1.053  -14.58  -0.130   2,159     n/a  88,009        the outline of 9g in the flow, clock tree
+11   23  route         0.000   0.0     +0.089   n/a       0    about 92,900  detailed route, extracted
 ===  ==  ============  ======  ======  =======  ========  ===  ============  ===========================================
 
 Overflow is the global router's total on met1 to met4, where a scratch global

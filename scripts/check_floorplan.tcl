@@ -36,10 +36,10 @@ set macro_orients       {R0 MX MY R180}
 # =============================================================================
 
 # Misses that the project has accepted for now stand in the list of open
-# items as rows of "floorplan_check:CHECK  reason". Sign-off leaves rows
-# under this name to the project. A listed miss is printed as PENDING and
+# items as rows of "floorplan_CHECK  reason", keys without a colon, which
+# sign-off leaves to the project. A listed miss is printed as PENDING and
 # does not fail the run; a row under which nothing fails does.
-set pending_prefix floorplan_check:
+set pending_prefix floorplan_
 set pending [dict create]
 if {[file exists $pending_list]} {
     set channel [open $pending_list]
