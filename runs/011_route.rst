@@ -24,6 +24,10 @@ repair round 2    +0.318    0       +0.385   +0.050
 extracted, final  +0.203    0       +0.395   +0.089
 ================  ========  ======  =======  =======
 
+These figures are from a run at 8 threads. The CI run of the same commit at 4
+threads placed and repaired differently and ended at +0.202 ns of setup at ss
+and +0.039 ns of hold at ff, also with no router violation.
+
 The router's checker found no violation at the end; its violations fell from
 20,129 in the first pass to 802 after the fourth and to none after the last.
 Detailed routing took under a minute on 8 threads.
