@@ -155,20 +155,35 @@ foreach entry [lsort -integer -index 1 $sizes] {
 # Chains
 # =============================================================================
 
-# A chain never ends on a synchronizer flop: the last plain flop moves to
-# the end instead.
+# scan_in and scan_out are timed against the scan port clock, so a chain
+# starts and ends on a flop of that clock, and never ends on a synchronizer
+# flop. Where the cut falls elsewhere, the nearest such flop moves to the
+# head or the tail, and the flops it passes keep their order.
+proc port_clock_flop {inst} {
+    return [expr {[clock_root [$inst findITerm CLK]] eq $::scan_port_clock}]
+}
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $flop_count / $scan_chains}]
     set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
     set members [lrange $order $first $last]
-    for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {
-        if {![dict exists $sync_flops [lindex $members $i]]} {
+    for {set i 0} {$i < [llength $members]} {incr i} {
+        if {[port_clock_flop [lindex $members $i]]} {
             break
         }
     }
-    if {$i < 0} {
-        error "scan chain $chain holds only synchronizer flops"
+    if {$i == [llength $members]} {
+        error "scan chain $chain holds no $scan_port_clock flop to start on"
+    }
+    set members [concat [list [lindex $members $i]] [lreplace $members $i $i]]
+    for {set i [expr {[llength $members] - 1}]} {$i > 0} {incr i -1} {
+        set inst [lindex $members $i]
+        if {![dict exists $sync_flops $inst] && [port_clock_flop $inst]} {
+            break
+        }
+    }
+    if {$i == 0} {
+        error "scan chain $chain holds no plain $scan_port_clock flop to end on"
     }
     set members [concat [lreplace $members $i $i] [list [lindex $members $i]]]
     lappend chains $members

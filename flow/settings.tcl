@@ -170,6 +170,10 @@ set scan_port_gate      sky130_fd_sc_hd__and2_1
 set scan_buffer         sky130_fd_sc_hd__buf_4
 set scan_enable_fanout  24
 
+# Clock against which the shift constraints time scan_in and scan_out: every
+# chain starts and ends on a flop of this clock
+set scan_port_clock     clk
+
 # Synchronizer flops by the names of their wrapper instances
 set sync_patterns       {*_sync.* *_reset.*}
 
