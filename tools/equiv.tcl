@@ -200,7 +200,10 @@ if {$scan && [regexp {\msky130_fd_sc_hd__dl[xr][tb][np]_\d} $netlist_text]} {
                 if {[regexp {__se?df} $reader_cell] && $pin eq "SCD"} {
                     continue
                 } elseif {[regexp {__(clk)?buf_\d} $reader_cell] && $pin eq "A"} {
-                    dict set next [dict get $reader_connections X] $latch
+                    # A buffer whose output the netlist leaves open feeds nothing
+                    if {[dict exists $reader_connections X]} {
+                        dict set next [dict get $reader_connections X] $latch
+                    }
                 } else {
                     dict set latches $latch [lreplace [dict get $latches $latch] 0 0 0]
                 }
