@@ -10,6 +10,7 @@ THREADS  ?= 8
 PDK_ROOT ?= /opt/pdk
 PDK      ?= sky130A
 TCLSH    ?= tclsh
+KLAYOUT  ?= klayout
 export PDK_ROOT PDK
 
 include tools/tools.mk
@@ -43,20 +44,24 @@ KIT_FILES      := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
                   $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(KIT)/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef \
                   $(foreach corner,$(CORNERS),$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib) \
                   $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib) \
-                  $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
+                  $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef) \
+                  $(foreach model,max nom min,$(PDK_ROOT)/$(PDK)/libs.tech/openlane/rules.openrcx.$(PDK).$(model).calibre)
 
+CELL_GDS       := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SETUP_DIR      := build/setup
 SETUP_SLOW_LIB := $(SETUP_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 SETUP_SRAM_LIB := $(foreach sram,$(SRAMS),$(SETUP_DIR)/$(sram)_TT_1p8V_25C.lib)
 CELL_LISTS     := $(wildcard flow/cells/*.txt)
 
 $(SETUP_DIR)/inputs.sha: STAGE_COMMAND = setup.tcl cells.tcl $(KIT)
-$(SETUP_DIR)/inputs.sha: STAGE_INPUTS = flow/setup.tcl flow/cells/cells.tcl $(CELL_LISTS) $(KIT_FILES)
+$(SETUP_DIR)/inputs.sha: STAGE_INPUTS = flow/setup.tcl flow/cells/cells.tcl flow/cells/npc_pairs.py $(CELL_LISTS) \
+    $(KIT_FILES) $(CELL_GDS)
 
 $(SETUP_DIR)/done: $(SETUP_DIR)/inputs.sha
 	rm -rf $(SETUP_DIR)/cells $(SETUP_DIR)/*.lib $(SETUP_DIR)/*.lef $(SETUP_DIR)/*.tlef $@
 	$(TCLSH) flow/cells/cells.tcl $(SETUP_DIR)/cells
-	diff -r -x cells.tcl flow/cells $(SETUP_DIR)/cells \
+	$(KLAYOUT) -zz -r flow/cells/npc_pairs.py -rd kit_gds=$(CELL_GDS) -rd out=$(SETUP_DIR)/cells/npc_pairs.txt
+	diff -r -x cells.tcl -x npc_pairs.py flow/cells $(SETUP_DIR)/cells \
 	    || { echo "flow/cells differs from its generator: run make cells and commit the lists"; exit 1; }
 	$(TCLSH) flow/setup.tcl $(SETUP_DIR)
 	touch $@
@@ -65,6 +70,7 @@ setup: $(SETUP_DIR)/done
 
 cells:
 	$(TCLSH) flow/cells/cells.tcl flow/cells
+	$(KLAYOUT) -zz -r flow/cells/npc_pairs.py -rd kit_gds=$(CELL_GDS) -rd out=flow/cells/npc_pairs.txt
 
 # ------------------------------------------------------------------------------
 # Synthesis

@@ -7,6 +7,7 @@ source flow/settings.tcl
 
 read_corner_views
 read_db $place_dir/$design.odb
+pad_npc_cells
 read_sdc $func_sdc
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers

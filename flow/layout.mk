@@ -99,7 +99,7 @@ $(ROUTE_DIR)/inputs.sha: STAGE_INPUTS = $(GROUTE_DIR)/inputs.sha flow/settings.t
     $(wildcard tools/route_options.tcl)
 
 $(ROUTE_DIR)/htt_tunnel.odb: $(ROUTE_DIR)/inputs.sha
-	rm -f $@ $(ROUTE_DIR)/htt_tunnel.def $(ROUTE_DIR)/htt_tunnel.v $(ROUTE_DIR)/htt_tunnel.spef \
+	rm -f $@ $(ROUTE_DIR)/htt_tunnel.def $(ROUTE_DIR)/htt_tunnel.v $(ROUTE_DIR)/htt_tunnel.*.spef \
 	    $(ROUTE_DIR)/htt_tunnel.gds $(ROUTE_DIR)/summary.txt
 	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
 	grep -E 'DRT-019[59]' $(ROUTE_DIR)/route.log > $(ROUTE_DIR)/drc_iterations.txt || true

@@ -7,6 +7,7 @@ source flow/settings.tcl
 
 read_views
 read_db $floorplan_dir/$design.odb
+pad_npc_cells
 read_sdc $func_sdc
 set_wire_values
 set_dont_use $dont_use_cells

@@ -27,7 +27,7 @@ foreach {layer share} $groute_adjustments {
 
 set hold_cells [cell_list $kit(hold_cells)]
 set_dont_use [concat [cell_list $kit(dont_use)] [cell_list $kit(clock_cells)] $hold_cells]
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+pad_npc_cells
 
 file mkdir $route_dir
 set block [ord::get_db_block]
@@ -124,9 +124,13 @@ proc route_in_detail {} {
 }
 
 proc extract_for_timing {} {
-    extract_parasitics -ext_model_file $::rc_rules
-    write_spef $::route_dir/$::design.spef
-    read_spef $::route_dir/$::design.spef
+    foreach corner {slow fast} {
+        extract_parasitics -ext_model_file $::kit(rc_rules,$corner)
+        write_spef $::route_dir/$::design.$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::route_dir/$::design.$corner.spef
+    }
 }
 
 # =============================================================================

@@ -68,6 +68,44 @@ proc cell_list {file} {
     return $cells
 }
 
+# Some cells of the kit break the npc spacing rule where they abut certain
+# neighbours. The fewest cells that take part in every listed pair keep one
+# site free on either side in every legalization.
+set npc_padding 1
+proc pad_npc_cells {} {
+    set pairs {}
+    foreach line [cell_list $::kit(npc_pairs)] {
+        lassign $line left left_orientation right right_orientation
+        lappend pairs [list $left $right]
+    }
+    set padded {}
+    while {[llength $pairs] > 0} {
+        set counts [dict create]
+        foreach pair $pairs {
+            foreach name [lsort -unique $pair] {
+                dict incr counts $name
+            }
+        }
+        set name [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+        lappend padded $name
+        set remaining {}
+        foreach pair $pairs {
+            if {$name ni $pair} {
+                lappend remaining $pair
+            }
+        }
+        set pairs $remaining
+    }
+    set masters {}
+    foreach name $padded {
+        if {[[ord::get_db] findMaster sky130_fd_sc_hd__$name] ne "NULL"} {
+            lappend masters sky130_fd_sc_hd__$name
+        }
+    }
+    set_placement_padding -masters $masters -left $::npc_padding -right $::npc_padding
+    puts "npc padding  [join $masters {, }]"
+}
+
 # Cells with supply pins alone (taps, decap, fill), which the netlists for
 # the equivalence check leave out
 proc physical_only_masters {} {
@@ -236,9 +274,6 @@ set groute_adjustments {
 # Routing
 # =============================================================================
 
-# Extraction rules of the platform
-set rc_rules       $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-
 # Repair on the global routes, in rounds of repair and a full new route,
 # until both corners meet or the rounds run out. Hold aims at 0.1 ns
 # because a new global route alone moved fast-corner hold by up to 0.09 ns.
@@ -246,8 +281,10 @@ set route_repair_rounds 3
 set route_setup_margin  0.05
 set route_hold_margin   0.1
 
-# Slew and load limits keep 10% in hand for what detailed routing adds
-set route_slew_margin   10
+# Slew and load limits keep 20% in hand, because sign-off's extraction with
+# the kit's widest wires put one net that the flow had passed 12% over its
+# slew limit (run 12)
+set route_slew_margin   20
 
 # Ports that the functional constraints hold by case analysis
 set case_ports     {scan_en test_mode}
@@ -255,11 +292,6 @@ set case_ports     {scan_en test_mode}
 # Antenna repair keeps 30% below the allowed ratios
 set antenna_diode  sky130_fd_sc_hd__diode_2
 set antenna_margin 30
-
-# A tie cell beside some cells breaks npc.2 in the deck, so it keeps one
-# site free on either side in every legalization from here on.
-set tie_cell       sky130_fd_sc_hd__conb_1
-set tie_padding    1
 
 # Detailed routing and fill
 set droute_iterations 64

@@ -227,7 +227,17 @@ foreach corner $corners role {slow typical fast} {
 lappend lines [list set kit(macro_lib) [lmap sram $srams {file join $out_dir ${sram}_TT_1p8V_25C.lib}]]
 lappend lines [list set kit(macro_lef) [lmap sram $srams {file join $out_dir $sram.lef}]]
 lappend lines [list set kit(macro_gds) [lmap sram $srams {file join $sram_dir gds $sram.gds}]]
-foreach list {dont_use clock_cells hold_cells} {
+# Extraction rules by corner: the widest and thickest wires go with the
+# slow cells and the narrowest with the fast, as sign-off extracts them.
+set rules_dir [file join $pdk_root $pdk libs.tech openlane]
+foreach role {slow typical fast} model {max nom min} {
+    set rules [file join $rules_dir rules.openrcx.$pdk.$model.calibre]
+    if {![file exists $rules]} {
+        error "no extraction rules at $rules"
+    }
+    lappend lines [list set kit(rc_rules,$role) $rules]
+}
+foreach list {dont_use clock_cells hold_cells npc_pairs} {
     lappend lines [list set kit($list) [file join $lists_dir $list.txt]]
 }
 lappend lines [list set kit(signal_layers) $layers]
