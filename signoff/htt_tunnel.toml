@@ -43,6 +43,20 @@ name   = ["u_buf_*.u_sram_*.u_macro/addr0*", "u_buf_*.u_sram_*.u_macro/addr1*", 
 reason = "the SRAM views set a 0.04 ns transition limit that no kit cell meets at ss; the SDC limit holds these pins"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where scan chain 0 passes between its clk and pclk flops"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned, so the byte offset is ignored, and no register field is wider than 28 bits"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
