@@ -19,6 +19,8 @@ set utilization_slack   2.0
 set target_aspect       1.6
 set aspect_slack        0.05
 set max_area_mm2        7.0
+set target_cells        86000
+set cell_slack          5.0
 set min_halo            10.0
 set min_channel         40.0
 set row_allowance       3.0
@@ -230,6 +232,23 @@ run_check utilization {
     result [expr {abs($utilization - $target_utilization) <= $utilization_slack}] utilization \
         [format "%.1f %% (%.3f mm2 of cells over %.3f mm2 outside macros and halos; target %.0f +/- %.0f %%)" \
              $utilization [expr {$cell_area / 1e6}] [expr {$free / 1e6}] $target_utilization $utilization_slack]
+}
+
+# Standard cells as placed, without taps, fill and decap
+run_check cell_count {
+    set count 0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* [$master getType]]
+            || [string match *decap* [$master getName]] || [string match *fill* [$master getName]]} {
+            continue
+        }
+        incr count
+    }
+    set deviation [expr {100.0 * ($count - $target_cells) / $target_cells}]
+    result [expr {abs($deviation) <= $cell_slack}] cell_count \
+        [format "%d placed cells, %+.1f %% from the target (target %d +/- %.0f %%)" \
+             $count $deviation $target_cells $cell_slack]
 }
 
 # =============================================================================
