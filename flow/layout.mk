@@ -129,10 +129,57 @@ check_floorplan: $(PLACE_DIR)/htt_tunnel.odb
 	    | tee $(PLACE_DIR)/check_floorplan.log
 
 # ------------------------------------------------------------------------------
-# Picture for the README, from the placed design
+# Picture for the README, from the routed design
 # ------------------------------------------------------------------------------
 
 .PHONY: picture
-picture: $(PLACE_DIR)/htt_tunnel.odb
-	LAYOUT_DEF=$(PLACE_DIR)/htt_tunnel.def LAYOUT_PICTURE=doc/layout.png LAYOUT_WIDTH=720 \
-	    $(PICTURE_RUN) > $(PLACE_DIR)/readme_picture.log 2>&1
+picture: $(ROUTE_DIR)/htt_tunnel.odb
+	LAYOUT_DEF=$(ROUTE_DIR)/htt_tunnel.def LAYOUT_PICTURE=doc/layout.png LAYOUT_WIDTH=720 \
+	    $(PICTURE_RUN) > $(ROUTE_DIR)/readme_picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Setup slack by stage against the sign-off extraction
+# ------------------------------------------------------------------------------
+
+# Reads the stage databases and the sign-off parasitics as they stand, so it
+# runs after make route and a whole sign-off run and rebuilds neither.
+STAGE_SLACK_DIR   := build/stage_slack
+STAGE_SLACK_FILES := $(foreach stage,place cts groute route signoff,$(STAGE_SLACK_DIR)/$(stage).csv)
+REFERENCE_SPEF    ?= build/signoff/htt_tunnel/parasitics/ss_100C_1v60.spef
+
+.PHONY: stage_slack
+.NOTPARALLEL: stage_slack
+
+$(STAGE_SLACK_DIR)/%.csv: FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	STAGE=$* OUTPUT=$@ $(PNR_RUN) scripts/stage_slack.tcl 2>&1 | tee $(@D)/$*.log
+
+# The reference is timed in the open tool, as sign-off times it. In the
+# router the sign-off SDC helper counts the port budgets from another
+# register, which moved port slack by up to 0.41 ns on the same layout.
+$(STAGE_SLACK_DIR)/signoff.csv: FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	STAGE=signoff OUTPUT=$@ REFERENCE_SPEF=$(REFERENCE_SPEF) \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/stage_slack.tcl 2>&1 | tee $(@D)/signoff.log
+
+stage_slack: $(STAGE_SLACK_FILES)
+	$(TCLSH) scripts/stage_drift.tcl $(STAGE_SLACK_DIR)
+
+# ------------------------------------------------------------------------------
+# Layer RC fitted to extraction on the worst setup paths
+# ------------------------------------------------------------------------------
+
+# Reads the routed database as it stands and rebuilds no stage. A fit that
+# passes is copied by hand from build/layer_rc/layer_rc.tcl to
+# flow/layer_rc.tcl, which every stage from placement on then reads.
+# LAYER_RC_CHECK=FILE judges that file against extraction in place of a fit.
+LAYER_RC_DIR   := build/layer_rc
+LAYER_RC_CHECK ?=
+
+.PHONY: layer_rc_fit
+layer_rc_fit:
+	@mkdir -p $(LAYER_RC_DIR)
+	LAYER_RC_DIR=$(LAYER_RC_DIR) LAYER_RC_CHECK=$(LAYER_RC_CHECK) $(PNR_RUN) scripts/layer_rc_fit.tcl 2>&1 \
+	    | tee $(LAYER_RC_DIR)/$(if $(LAYER_RC_CHECK),layer_rc_check,layer_rc_fit).log

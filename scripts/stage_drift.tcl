@@ -1,0 +1,177 @@
+# ==============================================================================
+# stage_drift.tcl
+# Setup slack drift of each stage against sign-off
+# ==============================================================================
+#
+# Usage: tclsh scripts/stage_drift.tcl [DIR]
+
+set folder [expr {[llength $argv] ? [lindex $argv 0] : "build/stage_slack"}]
+set stages {place cts groute route}
+set report [file join $folder drift.txt]
+
+# Worst endpoints at sign-off that the margins are drawn from, and the share
+# of endpoints that may be missing from either side of a join. A margin
+# covers every endpoint of the worst set.
+set worst_count    1000
+set covered        1.0
+set mismatch_limit 0.03
+
+proc fail {message} {
+    file delete -force $::report
+    puts "FAIL  $message"
+    exit 1
+}
+
+# ==============================================================================
+# Slack files
+# ==============================================================================
+
+# Endpoint slacks and the file's provenance line
+proc read_slacks {file} {
+    if {![file exists $file]} {
+        fail "$file is missing"
+    }
+    set channel [open $file]
+    set lines [split [read -nonewline $channel] \n]
+    close $channel
+
+    set source ""
+    set slacks [dict create]
+    set number 0
+    foreach line $lines {
+        incr number
+        if {[string match "# *" $line]} {
+            set source [string range $line 2 end]
+        } elseif {$line eq "endpoint,slack"} {
+            continue
+        } elseif {[regexp {^(\S+),(-?[0-9]+\.[0-9]+)$} $line -> endpoint slack]} {
+            if {[dict exists $slacks $endpoint]} {
+                fail "$file:$number: $endpoint appears twice"
+            }
+            dict set slacks $endpoint $slack
+        } else {
+            fail "$file:$number: unparsed line: $line"
+        }
+    }
+    if {[dict size $slacks] == 0} {
+        fail "$file holds no endpoint"
+    }
+    return [list $source $slacks]
+}
+
+lassign [read_slacks [file join $folder signoff.csv]] reference_source reference
+foreach stage $stages {
+    lassign [read_slacks [file join $folder $stage.csv]] sources($stage) slacks($stage)
+}
+
+# Worst endpoints at sign-off, by slack and then by name
+set ranked [lsort -real -index 1 [lsort -index 0 [lmap {endpoint slack} $reference {list $endpoint $slack}]]]
+set worst [lmap entry [lrange $ranked 0 [expr {$worst_count - 1}]] {lindex $entry 0}]
+
+# ==============================================================================
+# Statistics
+# ==============================================================================
+
+# Nearest rank: the least value that the given share of values reaches
+proc percentile {sorted share} {
+    set rank [expr {int(ceil($share * [llength $sorted])) - 1}]
+    return [lindex $sorted [expr {max($rank, 0)}]]
+}
+
+proc statistics {values} {
+    set count [llength $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double($count)}]
+    set squares 0.0
+    foreach value $values {
+        set squares [expr {$squares + ($value - $mean) ** 2}]
+    }
+    set deviation [expr {$count > 1 ? sqrt($squares / ($count - 1)) : 0.0}]
+    set sorted [lsort -real $values]
+    return [list $count $mean $deviation [percentile $sorted 0.99] [lindex $sorted end]]
+}
+
+set rows {}
+set margins {}
+foreach stage $stages {
+    set stage_slacks $slacks($stage)
+
+    # Endpoint sets
+    set missing 0
+    foreach endpoint [dict keys $reference] {
+        if {![dict exists $stage_slacks $endpoint]} {
+            incr missing
+        }
+    }
+    set extra 0
+    foreach endpoint [dict keys $stage_slacks] {
+        if {![dict exists $reference $endpoint]} {
+            incr extra
+        }
+    }
+    set unmatched [expr {double($missing + $extra) / [dict size $reference]}]
+    if {$unmatched > $mismatch_limit} {
+        fail [format "%s: %d sign-off endpoints missing and %d extra, %.1f%% against a limit of %.0f%%" \
+                  $stage $missing $extra [expr {100 * $unmatched}] [expr {100 * $mismatch_limit}]]
+    }
+
+    # Drift is stage slack less sign-off slack, so a positive drift is
+    # optimism that a margin must cover.
+    set all_drifts {}
+    dict for {endpoint slack} $reference {
+        if {[dict exists $stage_slacks $endpoint]} {
+            lappend all_drifts [expr {[dict get $stage_slacks $endpoint] - $slack}]
+        }
+    }
+    set worst_drifts {}
+    foreach endpoint $worst {
+        if {[dict exists $stage_slacks $endpoint]} {
+            lappend worst_drifts [expr {[dict get $stage_slacks $endpoint] - [dict get $reference $endpoint]}]
+        }
+    }
+    lappend rows [list $stage all $missing $extra {*}[statistics $all_drifts]]
+    lappend rows [list $stage worst $missing $extra {*}[statistics $worst_drifts]]
+
+    set margin [expr {max([percentile [lsort -real $worst_drifts] $covered], 0.0)}]
+    set short_worst [llength [lmap drift $worst_drifts {if {$drift > $margin} {set drift} else continue}]]
+    set short_all [llength [lmap drift $all_drifts {if {$drift > $margin} {set drift} else continue}]]
+    lappend margins [list $stage $margin $short_worst [llength $worst_drifts] $short_all [llength $all_drifts]]
+}
+
+# ==============================================================================
+# Report
+# ==============================================================================
+
+set channel [open $report.new w]
+puts $channel "Setup slack drift of each stage against sign-off, htt_tunnel, func mode, slow corner"
+puts $channel ""
+puts $channel "Drift is stage slack less sign-off slack in ns, so a positive drift is optimism."
+puts $channel [format "Worst set: the %d endpoints worst at sign-off. Percentile by nearest rank." $worst_count]
+puts $channel ""
+puts $channel [format "%-8s %s" signoff $reference_source]
+foreach stage $stages {
+    puts $channel [format "%-8s %s" $stage $sources($stage)]
+}
+puts $channel ""
+puts $channel [format "%-8s %-6s %8s %8s %9s %8s %8s %8s %8s" \
+                   stage set missing extra endpoints mean "std dev" "p99" max]
+foreach row $rows {
+    lassign $row stage set missing extra count mean deviation high most
+    puts $channel [format "%-8s %-6s %8d %8d %9d %8.3f %8.3f %8.3f %8.3f" \
+                       $stage $set $missing $extra $count $mean $deviation $high $most]
+}
+puts $channel ""
+puts $channel "Proposed setup margin: the largest drift over the worst set, or 0 if less,"
+puts $channel "with the endpoints whose drift exceeds it"
+puts $channel ""
+puts $channel [format "%-8s %10s %18s %18s" stage "margin ns" "over, worst set" "over, all"]
+foreach entry $margins {
+    lassign $entry stage margin short_worst worst_total short_all all_total
+    puts $channel [format "%-8s %10.3f %18s %18s" $stage $margin \
+                       "$short_worst / $worst_total" "$short_all / $all_total"]
+}
+close $channel
+file rename -force $report.new $report
+
+set channel [open $report]
+puts -nonewline [read $channel]
+close $channel
