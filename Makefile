@@ -133,3 +133,24 @@ include tests/netlist_sim.mk
 .PHONY: ci
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
+
+# ------------------------------------------------------------------------------
+# Sign-off of a clean build, outside CI
+# ------------------------------------------------------------------------------
+
+# The GDS and hand-off views, the whole sign-off run, and the project's own
+# checks of the targets that sign-off does not measure. Every step runs, and
+# the target fails if any of them failed.
+SIGNOFF ?= signoff
+SIGNOFF_CHECKS := check_floorplan scan_sim xprop_sim stage_slack layer_rc_fit
+
+.PHONY: signoff
+signoff:
+	$(MAKE) route handoff THREADS=$(THREADS)
+	failed=""; \
+	$(SIGNOFF) run signoff/htt_tunnel.toml --record -j $(THREADS) || failed="$$failed signoff"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
