@@ -9,9 +9,10 @@ SHELL       := /bin/bash
 THREADS  ?= 8
 PDK_ROOT ?= /opt/pdk
 PDK      ?= sky130A
+FLOW_HOME ?= /opt/orfs/flow
 TCLSH    ?= tclsh
 KLAYOUT  ?= klayout
-export PDK_ROOT PDK
+export PDK_ROOT PDK FLOW_HOME
 
 include tools/tools.mk
 
