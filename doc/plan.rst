@@ -494,7 +494,11 @@ cells, and D is then set within 8 to 24 to bring the placed count nearest that
 figure. The sign-off bar ``cells`` is twice the estimate, because synthesis
 settings alone move the count by half, so it only guards against runaway
 synthesis. The project's own cell count, at every synthesis and placement,
-fails above 150,000 synthesized cells.
+fails above 150,000 synthesized cells, and the floorplan check fails when the
+placed count (without taps, fill and decap) is more than 5% from 86,000. The
+placed count at D = 23 is 82,076 (run 14), and the route stage adds 9,770
+cells before detailed routing, most of them repair buffers and antenna
+diodes.
 
 12. Sign-off
 ============
@@ -503,10 +507,14 @@ There is one level, ``htt_tunnel``, so sign-off timing is already flat. The
 modes are ``func`` and ``shift``, the clocks ``clk`` and ``pclk``, and the
 port prefixes those of the interface. The testbench's workload prints
 ``FIGURE write_interval`` and ``FIGURE forward_latency``. The project's own
-scripts measure what sign-off does not: utilization and aspect ratio, pin
-sides and order, macro orientation and channels, the distance from each macro
-input to its driver, the scan chains by a shift simulation, unknowns on the
-control outputs after reset, the fitted layer RC and the stage margins.
+scripts measure what sign-off does not: utilization and aspect ratio, the
+placed cell count, pin sides and order, macro orientation and channels, the
+distance from each macro input to its driver, the scan chains by a shift
+simulation, unknowns on the control outputs after reset, the fitted layer RC
+and the stage margins. ``make signoff`` builds the GDS and the hand-off views,
+runs the whole sign-off and then each of these scripts, and fails if any of
+them fails. A miss of the project's own scripts stands in the pending list
+under a key without a colon.
 
 13. Flow release
 ================
@@ -519,3 +527,58 @@ hold repair alone, and signals on met1 to met4. It also holds per-layer R and
 C fitted to OpenRCX on this block's routes, and a setup margin for each stage
 from placement to detailed route, each covering the block's measured drift to
 extracted sign-off.
+
+13.1 Cell spacing and extraction
+--------------------------------
+
+Some of the kit's cells break the npc spacing rule where they abut certain
+neighbours. The set-up lists every such pair from the kit's cell layouts (340
+pairs, every one with ``and2_0`` or ``conb_1``), and each legalization from
+placement on keeps one site free on either side of those two cells. The route
+stage extracts each corner with the kit's rules for it, the widest wires with
+the slow cells and the narrowest with the fast, as sign-off does, and keeps
+20% of every slew and load limit in hand for what sign-off's extraction adds.
+
+13.2 Layer RC
+-------------
+
+``make layer_rc_fit`` fits per-layer R and C on met1 to met4, and via R, to
+the nets of the 200 worst setup paths extracted with the slow rules, and
+keeps the fit only if the global-route estimate then gives every path's delay
+within 5% of extraction. On run 14 the fit missed that bound (worst 5.88%,
+mean 1.46%, three paths over 5%, against 10.44% and 2.49% with the platform's
+values), so the release keeps the platform's values and the fit stays open.
+
+13.3 Stage margins
+------------------
+
+``make stage_slack`` times every setup endpoint at ss as each stage times
+itself and against sign-off's own extraction of the routed design, and joins
+them endpoint by endpoint; drift is a stage's slack less sign-off's. The
+following table gives, from run 14, the drift over the 1,000 endpoints worst
+at sign-off and the proposed margin, the largest of those drifts.
+
+=======================  =========  ============  =========
+stage                    mean (ns)  99th % (ns)   margin ns
+=======================  =========  ============  =========
+placement, ideal clocks  0.620      1.268         2.234
+clock tree               0.590      1.129         1.797
+global route             -0.228     0.300         0.595
+detailed route           -0.168     -0.092        0.016
+=======================  =========  ============  =========
+
+The placement and clock-tree figures hold the repairs of the later stages as
+well as the estimate's error, so they bound what a stage's slack promises,
+not the estimate alone. The flow does not apply them yet: its route stage
+aims at 0.05 ns of setup slack on its own extraction.
+
+13.4 Hand-off views
+-------------------
+
+``make handoff`` writes, from the routed database, the abstract LEF, the
+netlist without physical-only cells, SPEF and a timing model for each corner,
+the written-out functional SDC, and the GDS. Each timing model is written in
+a session that loads only its own corner, from the SDC without its input
+driving cell. The models carry no derate on their output arcs, the model
+writer drops exceptions given with ``-through`` or ``-to``, and the written
+SDC names internal reference pins of the clock tree.
