@@ -141,7 +141,8 @@ ci:
 
 # The GDS and hand-off views, the whole sign-off run, and the project's own
 # checks of the targets that sign-off does not measure. Every step runs, and
-# the target fails if any of them failed.
+# the target fails if any of them failed or if any row stands in the pending
+# list, since sign-off and the check scripts pass what is listed there.
 SIGNOFF ?= signoff
 SIGNOFF_CHECKS := check_floorplan scan_sim xprop_sim stage_slack layer_rc_fit
 
@@ -153,5 +154,7 @@ signoff:
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	open=$$(grep -cvE '^\s*(#|$$)' signoff/pending || true); \
+	if [ "$$open" -gt 0 ]; then failed="$$failed pending($$open)"; fi; \
+	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
