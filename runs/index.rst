@@ -27,7 +27,12 @@ run  D   stage         WNS ns  TNS ns  hold ns  overflow  DRC  cells         cha
 9g   23  placement     0.000   0.0     n/a      787       n/a  about 84,000  logic below the south row, 2,912 x 2,000 um
 10   23  global route  -1.053  -14.58  -0.130   2,159     n/a  88,009        the outline of 9g in the flow, clock tree
 11   23  route         0.000   0.0     +0.089   n/a       0    about 92,900  detailed route, extracted
+12   23  sign-off      +0.738  0.0     +0.078   n/a       1    96,105        first whole sign-off run, ``clk`` chain ends
+13   23  route         +0.335  0.0     +0.108   4,279     0    n/a           extraction with the kit's rules by corner
+14   23  sign-off      +0.403  0.0     +0.103   2,494     0    82,076        npc padding, kit rules, 20% slew margin
 ===  ==  ============  ======  ======  =======  ========  ===  ============  ===========================================
 
 Overflow is the global router's total on met1 to met4, where a scratch global
-route was run; n/a marks a run that stopped before global routing.
+route was run; n/a marks a run that stopped before global routing. On a route
+row the DRC column counts the router's violations at the end, and on a
+sign-off row the faults of sign-off's DRC deck.
