@@ -548,6 +548,12 @@ keeps the fit only if the global-route estimate then gives every path's delay
 within 5% of extraction. On run 14 the fit missed that bound (worst 5.88%,
 mean 1.46%, three paths over 5%, against 10.44% and 2.49% with the platform's
 values), so the release keeps the platform's values and the fit stays open.
+The worst paths err both ways on the same layers: a path to ``u_q_b.header[63]``
+is estimated 5.9% slow and one to ``u_q_b.header[58]`` 5.8% fast, because the
+global route puts some of their nets on other layers and at other lengths
+than the router does. A value per layer scales all such nets alike, so it
+cannot correct both. The fit also reads the routed database's global routes,
+which are stale for 270 nets that the route stage's repair moved.
 
 13.3 Stage margins
 ------------------
