@@ -156,7 +156,7 @@ $(STAGE_SLACK_DIR)/%.csv: FORCE
 	STAGE=$* OUTPUT=$@ $(PNR_RUN) scripts/stage_slack.tcl 2>&1 | tee $(@D)/$*.log
 
 # The reference is timed in the open tool, as sign-off times it. In the
-# router the sign-off SDC helper counts the port budgets from another
+# router the sign-off SDC procedure counts the port budgets from another
 # register, which moved port slack by up to 0.41 ns on the same layout.
 $(STAGE_SLACK_DIR)/signoff.csv: FORCE
 	@mkdir -p $(@D)
