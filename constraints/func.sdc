@@ -35,3 +35,23 @@ set apb_budget    10.0
 set scan_budget   10.0
 
 source [file join [file dirname [info script]] common.sdc]
+
+# ------------------------------------------------------------------------------
+# Crossings between clk and pclk
+# ------------------------------------------------------------------------------
+
+# In functional mode clk and pclk are asynchronous. Every crossing lands in a
+# synchronizer or the APB handshake, so it is bounded by one core period and
+# has no hold check. In shift mode both clocks come from the tester in phase,
+# so these exceptions stay out of it and the lockup latches get their hold
+# check.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+
+# The same bound from pclk to clk.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+
+# A synchronizer takes each value from clk to pclk, so no hold check.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# A synchronizer takes each value from pclk to clk, so no hold check.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

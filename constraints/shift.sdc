@@ -41,3 +41,17 @@ set apb_budget    10.0
 set scan_budget   10.0
 
 source [file join [file dirname [info script]] common.sdc]
+
+# ------------------------------------------------------------------------------
+# Crossings between clk and pclk
+# ------------------------------------------------------------------------------
+
+# Both clocks come from the tester in phase, so the lockup latches between
+# the domains are timed like any other shift path. Every scan flop takes its
+# scan input in this mode, yet the kit's scan flop views check their
+# functional data pins whatever the scan enable, so the functional crossings
+# from pclk into clk flops would fail hold by the 3 to 4 ns by which the clk
+# tree is longer. Those data pins capture nothing in shift.
+set clk_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] \
+                       -filter "direction == input && (lib_pin_name == D || lib_pin_name == DE)"]
+set_false_path -hold -from [get_clocks pclk] -to $clk_data_pins
