@@ -6,6 +6,7 @@
 module htt_databuf_br (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         write_enable,
   input  logic [7:0]   write_address,
   input  logic [127:0] write_data,
@@ -23,6 +24,7 @@ module htt_databuf_br (
 
   htt_sram_256x32 u_sram_0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data[31:0]),
@@ -33,6 +35,7 @@ module htt_databuf_br (
 
   htt_sram_256x32 u_sram_1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data[63:32]),
@@ -43,6 +46,7 @@ module htt_databuf_br (
 
   htt_sram_256x32 u_sram_2 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data[95:64]),
@@ -53,6 +57,7 @@ module htt_databuf_br (
 
   htt_sram_256x32 u_sram_3 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data[127:96]),

@@ -487,6 +487,7 @@ module htt_tunnel #(
   htt_databuf u_buf_a (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .write_enable  (a_write_enable),
     .write_address (a_write_address),
     .write_data    (a_write_data),
@@ -498,6 +499,7 @@ module htt_tunnel #(
   htt_databuf u_buf_b (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .write_enable  (b_write_enable),
     .write_address (b_write_address),
     .write_data    (b_write_data),
@@ -509,6 +511,7 @@ module htt_tunnel #(
   htt_databuf_br u_buf_br (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .write_enable  (br_write_enable),
     .write_address (br_write_address),
     .write_data    (br_write_data),

@@ -14,7 +14,7 @@ SIM_MODELS   := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_
 SIM_CASES    := $(wildcard tests/cases/*.txt)
 
 # ------------------------------------------------------------------------------
-# Scan shift through all 16 chains
+# Scan shift through all 16 chains, every macro deselected
 # ------------------------------------------------------------------------------
 
 scan_sim: $(SIM_NETLIST) $(SCAN_LIST)
@@ -23,6 +23,7 @@ scan_sim: $(SIM_NETLIST) $(SCAN_LIST)
 	$(SIM_GATE_RUN) -f $(SIMCHK_DIR)/scan_sim.f --top scan_shift_tb +chains=$(SCAN_LIST) \
 	    2>&1 | tee $(SIMCHK_DIR)/scan_sim.log
 	grep -qx 'scan shift: 16 passed, 0 failed' $(SIMCHK_DIR)/scan_sim.log
+	grep -qx 'macro deselect: 12 passed, 0 failed' $(SIMCHK_DIR)/scan_sim.log
 
 # ------------------------------------------------------------------------------
 # Control outputs after reset, idle inputs at 0 and at x

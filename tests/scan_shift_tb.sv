@@ -1,6 +1,6 @@
 // ============================================================================
 // scan_shift_tb.sv
-// Shift test of every scan chain of a netlist
+// Shift of every scan chain, with the SRAMs deselected
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -142,6 +142,68 @@ module scan_shift_tb;
   defparam dut.\u_buf_br.u_sram_3.u_macro .VERBOSE = 0;
 
   // ==========================================================================
+  // Macro selects
+  // ==========================================================================
+
+  localparam int MACROS = 12;
+
+  string macro_names [MACROS] = '{
+    "u_buf_a.u_sram_0",
+    "u_buf_a.u_sram_1",
+    "u_buf_a.u_sram_2",
+    "u_buf_a.u_sram_3",
+    "u_buf_b.u_sram_0",
+    "u_buf_b.u_sram_1",
+    "u_buf_b.u_sram_2",
+    "u_buf_b.u_sram_3",
+    "u_buf_br.u_sram_0",
+    "u_buf_br.u_sram_1",
+    "u_buf_br.u_sram_2",
+    "u_buf_br.u_sram_3"
+  };
+
+  // csb1 and csb0 at the macro pins
+  wire [1:0] macro_csb [MACROS];
+
+  assign macro_csb[ 0] = {dut.\u_buf_a.u_sram_0.u_macro  .csb1, dut.\u_buf_a.u_sram_0.u_macro  .csb0};
+  assign macro_csb[ 1] = {dut.\u_buf_a.u_sram_1.u_macro  .csb1, dut.\u_buf_a.u_sram_1.u_macro  .csb0};
+  assign macro_csb[ 2] = {dut.\u_buf_a.u_sram_2.u_macro  .csb1, dut.\u_buf_a.u_sram_2.u_macro  .csb0};
+  assign macro_csb[ 3] = {dut.\u_buf_a.u_sram_3.u_macro  .csb1, dut.\u_buf_a.u_sram_3.u_macro  .csb0};
+  assign macro_csb[ 4] = {dut.\u_buf_b.u_sram_0.u_macro  .csb1, dut.\u_buf_b.u_sram_0.u_macro  .csb0};
+  assign macro_csb[ 5] = {dut.\u_buf_b.u_sram_1.u_macro  .csb1, dut.\u_buf_b.u_sram_1.u_macro  .csb0};
+  assign macro_csb[ 6] = {dut.\u_buf_b.u_sram_2.u_macro  .csb1, dut.\u_buf_b.u_sram_2.u_macro  .csb0};
+  assign macro_csb[ 7] = {dut.\u_buf_b.u_sram_3.u_macro  .csb1, dut.\u_buf_b.u_sram_3.u_macro  .csb0};
+  assign macro_csb[ 8] = {dut.\u_buf_br.u_sram_0.u_macro .csb1, dut.\u_buf_br.u_sram_0.u_macro .csb0};
+  assign macro_csb[ 9] = {dut.\u_buf_br.u_sram_1.u_macro .csb1, dut.\u_buf_br.u_sram_1.u_macro .csb0};
+  assign macro_csb[10] = {dut.\u_buf_br.u_sram_2.u_macro .csb1, dut.\u_buf_br.u_sram_2.u_macro .csb0};
+  assign macro_csb[11] = {dut.\u_buf_br.u_sram_3.u_macro .csb1, dut.\u_buf_br.u_sram_3.u_macro .csb0};
+
+  int macro_edges [MACROS];
+  int macro_low [MACROS][2];
+  int macro_unknown [MACROS][2];
+
+  // Both chip selects of every macro must be high before every clock edge
+  task automatic check_macros(int cycle, string edge_name);
+    logic select;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      macro_edges[macro]++;
+      for (int port = 0; port < 2; port++) begin
+        select = macro_csb[macro][port];
+        if (select === 1'b0) begin
+          if (macro_low[macro][port] < 3)
+            $display("macro %s: csb%0d is 0 at %s edge %0d", macro_names[macro], port, edge_name, cycle);
+          macro_low[macro][port]++;
+        end else if (select !== 1'b1) begin
+          if (macro_unknown[macro][port] < 3)
+            $display("macro %s: csb%0d is %b at %s edge %0d", macro_names[macro], port, select,
+                     edge_name, cycle);
+          macro_unknown[macro][port]++;
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Shift and compare
   // ==========================================================================
 
@@ -157,9 +219,11 @@ module scan_shift_tb;
     string path;
     int    cycles;
     int    failed;
+    int    macro_failed;
     logic  expected;
     logic  seen;
     string clock_names;
+    string macro_name;
 
     if (!$value$plusargs("chains=%s", path)) $fatal(1, "no +chains=FILE given");
     read_chains(path);
@@ -187,9 +251,11 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = pattern(chain, cycle);
       end
+      check_macros(cycle, "falling");
       clk  = 1'b0;
       pclk = 1'b0;
       #(PERIOD / 2.0);
+      check_macros(cycle, "rising");
       clk  = 1'b1;
       pclk = 1'b1;
     end
@@ -206,6 +272,20 @@ module scan_shift_tb;
     end
     $display("scan shift: %0d passed, %0d failed", CHAINS - failed, failed);
     if (failed != 0) $error("scan shift failed on %0d of %0d chains", failed, CHAINS);
+
+    macro_failed = 0;
+    $display("macro              edges  csb0 low  csb0 x  csb1 low  csb1 x");
+    for (int macro = 0; macro < MACROS; macro++) begin
+      macro_name = macro_names[macro];
+      while (macro_name.len() < 17) macro_name = {macro_name, " "};
+      $display("%s  %5d  %8d  %6d  %8d  %6d", macro_name, macro_edges[macro], macro_low[macro][0],
+               macro_unknown[macro][0], macro_low[macro][1], macro_unknown[macro][1]);
+      if (macro_low[macro][0] + macro_unknown[macro][0] + macro_low[macro][1] + macro_unknown[macro][1] != 0
+          || macro_edges[macro] != 2 * cycles)
+        macro_failed++;
+    end
+    $display("macro deselect: %0d passed, %0d failed", MACROS - macro_failed, macro_failed);
+    if (macro_failed != 0) $error("%0d of %0d macros selected during shift", macro_failed, MACROS);
     $finish;
   end
 
