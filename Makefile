@@ -107,7 +107,9 @@ synth: $(SYNTH_DIR)/done
 # ------------------------------------------------------------------------------
 
 -include flow/layout.mk
+include flow/eco.mk
 include flow/handoff.mk
+include flow/integration.mk
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -144,11 +146,11 @@ ci:
 # the target fails if any of them failed or if any row stands in the pending
 # list, since sign-off and the check scripts pass what is listed there.
 SIGNOFF ?= signoff
-SIGNOFF_CHECKS := check_floorplan scan_sim xprop_sim stage_slack layer_rc_fit
+SIGNOFF_CHECKS := check_floorplan scan_sim xprop_sim stage_slack layer_rc_fit port_clock
 
 .PHONY: signoff
 signoff:
-	$(MAKE) route handoff THREADS=$(THREADS)
+	$(MAKE) route eco handoff THREADS=$(THREADS)
 	failed=""; \
 	$(SIGNOFF) run signoff/htt_tunnel.toml --record -j $(THREADS) || failed="$$failed signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \

@@ -183,3 +183,14 @@ layer_rc_fit:
 	@mkdir -p $(LAYER_RC_DIR)
 	LAYER_RC_DIR=$(LAYER_RC_DIR) LAYER_RC_CHECK=$(LAYER_RC_CHECK) $(PNR_RUN) scripts/layer_rc_fit.tcl 2>&1 \
 	    | tee $(LAYER_RC_DIR)/$(if $(LAYER_RC_CHECK),layer_rc_check,layer_rc_fit).log
+
+# ------------------------------------------------------------------------------
+# Channel budget: vertical tracks and crossing nets at each macro row
+# ------------------------------------------------------------------------------
+
+BUDGET_DB ?= $(ROUTE_DIR)/htt_tunnel.odb
+
+.PHONY: channel_budget
+channel_budget:
+	BUDGET_DB=$(BUDGET_DB) BUDGET_REPORT=build/channel_budget.txt $(PNR_RUN) scripts/channel_budget.tcl \
+	    2>&1 | tee build/channel_budget.log

@@ -27,7 +27,10 @@ set_dont_touch $scan_enable_net
 # through the channels, which then overflow. A hard blockage keeps global
 # placement below the lower halo edge of that row. The cells beside the
 # macros are moved there afterwards, and the blockage is lifted before
-# repair and legalization.
+# repair and legalization. With channel shares, one for each macro row from
+# the south, stripes of blockage across the rows leave that share of the
+# channels' rows to global placement instead, so that the channels fill
+# less densely than the band.
 set south_row_bottom [[$block getCoreArea] yMax]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -35,8 +38,45 @@ foreach inst [$block getInsts] {
     }
 }
 set core [$block getCoreArea]
-set upper [odb::dbBlockage_create $block [$core xMin] \
-               [expr {$south_row_bottom - [ord::microns_to_dbu $macro_halo]}] [$core xMax] [$core yMax]]
+set band_top [expr {$south_row_bottom - [ord::microns_to_dbu $macro_halo]}]
+set placement_blockages {}
+if {$channel_share == 0} {
+    lappend placement_blockages [odb::dbBlockage_create $block [$core xMin] $band_top [$core xMax] [$core yMax]]
+} else {
+    # Lower edges of the macro rows' halos, from the south
+    set row_bottoms {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend row_bottoms [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu $macro_halo]}]
+        }
+    }
+    set row_bottoms [lsort -integer -unique $row_bottoms]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set stripe_pitch [expr {10 * $row_height}]
+
+    # The band's own share keeps it from filling before the channels do
+    set stripe_height [expr {round(10 * (1.0 - $band_share)) * $row_height}]
+    if {$stripe_height > 0} {
+        for {set y [$core yMin]} {$y + $stripe_pitch <= $band_top} {incr y $stripe_pitch} {
+            lappend placement_blockages [odb::dbBlockage_create $block [$core xMin] $y [$core xMax] \
+                                             [expr {$y + $stripe_height}]]
+        }
+    }
+    for {set y $band_top} {$y < [$core yMax]} {incr y $stripe_pitch} {
+        set row 0
+        foreach bottom [lrange $row_bottoms 1 end] {
+            if {$y >= $bottom} {
+                incr row
+            }
+        }
+        set share [lindex $channel_share [expr {min($row, [llength $channel_share] - 1)}]]
+        set stripe_height [expr {round(10 * (1.0 - $share)) * $row_height}]
+        if {$stripe_height > 0} {
+            lappend placement_blockages [odb::dbBlockage_create $block [$core xMin] $y [$core xMax] \
+                                             [expr {min($y + $stripe_height, [$core yMax])}]]
+        }
+    }
+}
 
 # Timing-driven placement buffers the long read data nets, after which the
 # register that captures a bit is no longer the pin's only load and is left
@@ -55,8 +95,26 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch $read_nets
 
+# Each queue entry's clock gate feeds about 68 registers, which the placer
+# spreads along their data buses (about 860 x 260 um), so each gated branch
+# of the tree is long and its skew costs hold buffers. A heavier gated net
+# keeps the registers of one gate together.
+set gated_nets 0
+foreach inst [$block getInsts] {
+    if {[string match $clock_gate_cells [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL"} {
+            $net setWeight $gated_net_weight
+            incr gated_nets
+        }
+    }
+}
+puts [format "clock gates   %5d gated nets weighted %s" $gated_nets $gated_net_weight]
+
 global_placement -timing_driven -virtual_cts -density $place_density
-odb::dbBlockage_destroy $upper
+foreach blockage $placement_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # =============================================================================
 # Registers beside the macros

@@ -69,8 +69,8 @@ proc timing_row {label} {
                 [worst_slack -min -scene slow] [worst_slack -min -scene fast] {*}[limit_violations]]
 }
 
-proc timing_met {} {
-    return [expr {[worst_slack -max -scene slow] >= 0 && [worst_slack -min -scene slow] >= 0
+proc timing_met {setup_target} {
+    return [expr {[worst_slack -max -scene slow] >= $setup_target && [worst_slack -min -scene slow] >= 0
                   && [worst_slack -min -scene fast] >= 0 && [limit_violations] eq {0 0}}]
 }
 
@@ -92,22 +92,23 @@ proc total_overflow {log} {
 # kept from repair at placement. Their long wires break the slew limit (up
 # to 12 ns on scan_out, 5.8 ns in the enable tree), so the limits are
 # repaired with them set free, and they are kept again before timing repair.
+proc scan_kept {} {
+    return [concat [get_cells -quiet {scan_enable_* scan_in_gate_* scan_out_gate_*}] \
+                [get_nets -of_objects [get_ports scan_en]] [get_nets -quiet {scan_enable_* scan_lockup_*}]]
+}
+
 proc repair_limits {} {
-    set cells [get_cells -quiet {scan_enable_* scan_in_gate_* scan_out_gate_*}]
-    set nets [concat [get_nets -of_objects [get_ports scan_en]] \
-                  [get_nets -quiet {scan_enable_* scan_lockup_*}]]
-    unset_dont_touch $cells
-    unset_dont_touch $nets
+    set kept [scan_kept]
+    unset_dont_touch $kept
     unset_case_analysis [get_ports $::case_ports]
     repair_design -slew_margin $::route_slew_margin -cap_margin $::route_slew_margin
     read_sdc $::func_sdc
-    set_dont_touch $cells
-    set_dont_touch $nets
+    set_dont_touch $kept
 }
 
-proc repair_hold {} {
+proc repair_hold {margin} {
     unset_dont_use $::hold_cells
-    repair_timing -hold -hold_margin $::route_hold_margin {*}$::hold_tool_options
+    repair_timing -hold -hold_margin $margin {*}$::hold_tool_options
     set_dont_use $::hold_cells
 }
 
@@ -118,7 +119,13 @@ proc route_in_detail {} {
                      -bottom_routing_layer $::kit(min_routing_layer) \
                      -top_routing_layer $::kit(max_routing_layer) -verbose 1 {*}$::droute_tool_options]
     detailed_route {*}$options
+
+    # Antenna repair leaves nets under dont_touch alone, and the long wires
+    # of the scan enable tree are among those that need diodes.
+    set kept [scan_kept]
+    unset_dont_touch $kept
     repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
+    set_dont_touch $kept
     check_placement
     detailed_route {*}$options
 }
@@ -177,8 +184,8 @@ if {$resume eq ""} {
     for {set round 1} {$round <= $route_repair_rounds} {incr round} {
         global_route -start_incremental -allow_congestion
         repair_limits
-        repair_timing -setup -setup_margin $route_setup_margin
-        repair_hold
+        repair_timing -setup -setup_margin $groute_setup_margin
+        repair_hold $route_hold_margin
         detailed_placement
         global_route -end_incremental -allow_congestion
 
@@ -188,13 +195,16 @@ if {$resume eq ""} {
                                      -congestion_report_file $route_dir/congestion.rpt]
         set overflow [total_overflow $route_log]
 
+        set kept [scan_kept]
+        unset_dont_touch $kept
         repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        set_dont_touch $kept
         global_connect
         estimate_parasitics -global_routing
         lappend repair_rows "[timing_row "round $round"] overflow $overflow"
         puts "route repair $timing_header"
         puts "route repair [lindex $repair_rows end]"
-        if {[timing_met]} {
+        if {[timing_met $groute_setup_margin]} {
             break
         }
     }
@@ -222,25 +232,40 @@ if {$resume ne "finish"} {
 # =============================================================================
 
 # Misses that show only on the extracted wires are mended in place, each
-# round followed by a route of the changed nets.
+# round followed by a route of the changed nets. A router hook may give a
+# repair of its own that takes back a round that ends worse.
 set started [clock seconds]
 set eco_rows {}
-for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+if {[llength [info procs repair_extracted]] > 0} {
     extract_for_timing
-    lappend eco_rows [timing_row "extracted, round $round"]
+    lappend eco_rows [timing_row "extracted, before repair"]
     puts "route repair [lindex $eco_rows end]"
-    if {[timing_met]} {
-        break
+    if {![timing_met $route_setup_margin]} {
+        unset_dont_use $hold_cells
+        repair_extracted
+        set_dont_use $hold_cells
+        extract_for_timing
+        lappend eco_rows [timing_row "extracted, after repair"]
+        puts "route repair [lindex $eco_rows end]"
     }
-    global_route -start_incremental -allow_congestion
-    repair_limits
-    if {[worst_slack -max -scene slow] < 0} {
-        repair_timing -setup -setup_margin $route_setup_margin
+} else {
+    for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+        extract_for_timing
+        lappend eco_rows [timing_row "extracted, round $round"]
+        puts "route repair [lindex $eco_rows end]"
+        if {[timing_met $route_setup_margin]} {
+            break
+        }
+        global_route -start_incremental -allow_congestion
+        repair_limits
+        if {[worst_slack -max -scene slow] < $route_setup_margin} {
+            repair_timing -setup -setup_margin $route_setup_margin
+        }
+        repair_hold $extracted_hold_margin
+        detailed_placement
+        global_route -end_incremental -allow_congestion
+        route_in_detail
     }
-    repair_hold
-    detailed_placement
-    global_route -end_incremental -allow_congestion
-    route_in_detail
 }
 step_done "repair after routing" $started
 

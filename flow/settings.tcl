@@ -24,6 +24,10 @@ set cts_dir        [setting_from_env CTS_DIR build/cts]
 set groute_dir     [setting_from_env GROUTE_DIR build/groute]
 set route_dir      [setting_from_env ROUTE_DIR build/route]
 
+# The ECO stage's output is the final layout, which sign-off, the hand-off
+# views and the figures for integration read
+set final_dir      [setting_from_env FINAL_DIR build/eco]
+
 # Views of the set-up
 source $setup_dir/kit.tcl
 set tech_lef       $kit(tech_lef)
@@ -141,7 +145,7 @@ proc set_wire_values {} {
 # below the south macro row, and the height gives that band the area it
 # needs to route (1.46:1 at about 44% utilization).
 set die_width      2912.0
-set die_height     2000.0
+set die_height     [setting_from_env DIE_HEIGHT 2000.0]
 set core_margin    5.0
 set site           unithd
 
@@ -219,12 +223,29 @@ set sync_patterns       {*_sync.* *_reset.*}
 # Placement
 # =============================================================================
 
+# Shares of the band's placement density that global placement may use in
+# the channels beside each macro row, from the south. At 0 all logic is
+# placed below the south macro row and only the cells that serve a macro
+# are moved beside it.
+set channel_share  [setting_from_env CHANNEL_SHARE 0]
+set band_share     [setting_from_env BAND_SHARE 1.0]
+
 set signal_layers  $kit(min_routing_layer)-$kit(max_routing_layer)
 set clock_layers   met3-$kit(max_routing_layer)
 set place_density  0.62
 
-# Setup repair at placement aims a little past zero for later stages
-set place_setup_margin 0.1
+# Setup margins of the stages, in ns. Each is the largest drift of a stage's
+# own setup slack above sign-off's over the 1,000 endpoints worst at
+# sign-off, in runs 14 and 16, so a stage that meets its margin there meets
+# sign-off.
+set place_setup_margin  2.234
+set cts_setup_margin    1.797
+set groute_setup_margin 1.361
+set route_setup_margin  0.049
+
+# Net weight of a clock gate's output in global placement (1 is plain)
+set clock_gate_cells   sky130_fd_sc_hd__sdlclkp_*
+set gated_net_weight   8
 
 # Clock cells wait for the tree and delay cells for hold repair
 set dont_use_cells [concat [cell_list $kit(dont_use)] [cell_list $kit(clock_cells)] \
@@ -254,8 +275,7 @@ set cts_cluster_size  12
 # of the mean arrival. The router takes it through its hook in tools/.
 set cts_max_skew      0.2
 
-# Margins of the repairs after the tree, in ns
-set cts_setup_margin  0.1
+# Hold margin of the repair after the tree, in ns
 set cts_hold_margin   0.05
 
 # =============================================================================
@@ -278,8 +298,12 @@ set groute_adjustments {
 # until both corners meet or the rounds run out. Hold aims at 0.1 ns
 # because a new global route alone moved fast-corner hold by up to 0.09 ns.
 set route_repair_rounds 3
-set route_setup_margin  0.05
 set route_hold_margin   0.1
+
+# Repair on extracted wires aims at only 0.02 ns of hold. At the global
+# route's 0.1 ns it padded thousands of ends that met hold, and the reroute
+# of those nets moved setup by up to 0.7 ns between rounds (run 14).
+set extracted_hold_margin 0.02
 
 # Slew and load limits keep 20% in hand, because sign-off's extraction with
 # the kit's widest wires put one net that the flow had passed 12% over its

@@ -46,12 +46,14 @@ step sim_cases make sim_cases
 step early signoff run signoff/htt_tunnel.toml --early build/place/htt_tunnel.def \
     --out build/signoff-early -j "$threads"
 
-# Clock tree, global and detailed route
+# Clock tree, global and detailed route, and the ECO stage
 step route make route THREADS="$threads"
 step route_targets tclsh scripts/route_check.tcl build/route/summary.txt
+step eco make eco THREADS="$threads"
+step eco_targets tclsh scripts/route_check.tcl build/eco/summary.txt
 
 # Last netlist of the flow against the RTL
-step equiv make equiv EQUIV_NETLIST=build/route/htt_tunnel.v THREADS="$threads"
+step equiv make equiv EQUIV_NETLIST=build/eco/htt_tunnel.v THREADS="$threads"
 
 echo
 for name in "${failures[@]}"; do

@@ -97,7 +97,7 @@ switch -- $stage {
     }
     signoff {
         set spef [setting_from_env REFERENCE_SPEF ""]
-        read_def $route_dir/$design.def
+        read_def $final_dir/$design.def
         set ::clock_tree_built 1
         read_parasitics $spef
         read_sdc $func_sdc
@@ -106,7 +106,7 @@ switch -- $stage {
         # Nets reduced while the SDC asked for clock arrivals keep no later
         # port load, so the SPEF is read again, as sign-off does.
         read_parasitics $spef
-        set parasitics "$spef on $route_dir/$design.def, propagated clocks"
+        set parasitics "$spef on $final_dir/$design.def, propagated clocks"
     }
 }
 

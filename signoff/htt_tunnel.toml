@@ -9,8 +9,8 @@ patience = 3
 
 [files]
 synth = "build/synth/htt_tunnel.v"
-def   = "build/route/htt_tunnel.def"
-gds   = "build/route/htt_tunnel.gds"
+def   = "build/eco/htt_tunnel.def"
+gds   = "build/eco/htt_tunnel.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
