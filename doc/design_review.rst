@@ -108,3 +108,81 @@ least 4 ns of slack), the SRAM read after the falling edge (0.58 ns against a
 from 8 to 24, 16 scan chains for about 22,000 flops, and a static drop of 15 to
 25 mV against 54 mV. The window match and the pick-and-clear loop were owed a
 placed timing run (see the runs table).
+
+3. Review of run 14
+===================
+
+Run 14 passed every sign-off group. Its layout, constraints and bench were
+then read again for faults that sign-off does not judge. The following table
+gives the findings.
+
+===  ========  ============================================  ==============================================  =========================================
+no.  severity  failing case                                  fix                                             test or run
+===  ========  ============================================  ==============================================  =========================================
+F1   high      ``clk`` and ``pclk`` are asynchronous in      The crossing exceptions apply in ``func``       Run 16, ``signoff run --only timing``:
+               both modes, with no hold check between them.  only. In ``shift`` both clocks are timed as     slack 42 of 42. Lockup paths in
+               In ``shift`` both come from the tester in     synchronous. The kit's scan flop views check    ``shift``: hold into the latches 0.90
+               phase and chain 0 passes from ``clk`` to      their data pins whatever the scan enable, so    and 1.52 ns at ss, 0.20 and 0.40 ns
+               ``pclk`` flops through lockup latches, so     the data and enable pins of ``clk`` flops       at ff; out of them 17.86 and 22.92 ns
+               that transfer's hold is never checked.        have no hold check from ``pclk`` in ``shift``   at ss, 19.13 and 22.17 ns at ff;
+                                                             (40 functional crossings that capture nothing   worst shift hold 0.49 ns at ss, 0.09
+                                                             there failed by up to 3.07 ns without it).      ns at ff.
+F2   high      ``csb0`` and ``csb1`` follow the shifting     Both ports of every macro are deselected        ``scan_sim``: every macro's ``csb0``
+               flops, so all 12 macros read and write        while ``scan_en`` is high, in the SRAM          and ``csb1`` high at every edge of the
+               random lines at 25 MHz during shift, with     wrappers (an RTL change after the freeze, for   shift (12 of 12; the netlist of run 14
+               same-line collisions and macro power that     this finding).                                  fails, 0 of 12). Case
+               the power and IR figures do not show.                                                         ``scan_sram_selected``. Equivalence
+                                                                                                             with ``scan_en`` at 0 on the placed
+                                                                                                             netlist, and against the frozen RTL.
+F3   medium    Mutant 110 (bit 0 of a queue's                No port shows it: a trace of every port on      Bench case ``entry_reuse`` (in
+               ``lines_left`` decrement stuck at 1)          the RTL and on the mutant, over ``ordering``,   ``ordering``): a freed entry written
+               survives. The read sequencer reads on past    ``workload`` and ``random``, differed only in   again at six offsets after 2 to 4
+               a packet's last line until the next pick.     ``data`` of an idle transmit port, which the    beats; it stops on the wrappers'
+                                                             interface leaves undefined. In an ordinary      assertion under the mutant at 2,280 ns.
+                                                             bench run the SRAM wrappers' same-line          Sign-off's mutant run strips
+                                                             assertion fires; sign-off's mutant run removes  assertions, so the mutant survives
+                                                             assertions. Listed as a weakness.               there (listed in the README).
+F4   medium    Each of the 207 entry clock gates drives      Global placement gives each gate's output net   Run 16a against run 14: clock buffers
+               about 68 registers spread over about          eight times the weight of a data net; the       4,567 to 3,776, clock wire 952,864 to
+               861 x 258 um, which lengthens the tree and    registers of one gate then spread over about    432,618 um, hold cells added by repair
+               costs hold buffers in the band.               275 x 116 um.                                   17,812 to 7,817, global-route overflow
+                                                                                                             1,974 to 5,637 (run 16 with the stage
+                                                                                                             margins: 1,355).
+F5   low       The README's figures name a run but not the   Every figure's run is named with the commit     README.
+               commit that built it.                         that built it.
+===  ========  ============================================  ==============================================  =========================================
+
+4. Review of the outline at 1,824 um
+====================================
+
+The third outline attempt (plan, section 9.7) was read against the
+requirements and the plan before its runs. The following table gives the
+findings and what the runs then showed.
+
+===  ========  ============================================  ==============================================  =========================================
+no.  severity  failing case                                  fix                                             test or run
+===  ========  ============================================  ==============================================  =========================================
+R16  high      The middle macro row's channels are 49% used  Shares by row: the channels beside the south    Run 17: global-route overflow 129,100
+               by crossings alone, its 120 um channel 65%.   row take logic at the band's density, those     against 1,355 for run 16 at 2,000 um.
+               Logic let in at 0.6 of the band's density     beside the middle row half of it and those
+               overflows that row unless the band's logic    beside the north row a fifth.
+               takes less than 58% of its tracks.
+R17  high      Logic in the channels talks to the band, so   Each row gets its own share, and the            Runs 17 and 18: ``make channel_budget``
+               the crossings grow (run 7: by 463 to 1,083).  crossings are measured on the attempt's         on the global routes. Run 17 kept the
+               Only about 0.36 mm2 of channel rows lie       global routes.                                  crossings at 461 but left the channels
+               below the middle row, too little for the                                                      at 21% and packed the band to 95%; run
+               0.44 mm2 that the band cannot hold.                                                           18 capped the band and overflowed by
+                                                                                                             234,553.
+R18  high      The change also raised the stage margins      The outline is judged against run 16, which     Runs 16, 17 and 18 in the runs table.
+               and weighted the clock gates' nets, so a      has the same settings at 2,000 um.
+               comparison with run 14 mixes the causes.
+R19  medium    The budget report counted a crossing net in   A net goes into the channel that its guide      ``make channel_budget`` on run 14:
+               no channel when its guide's middle lay over   overlaps most; the rest are counted apart.      396 and 511 crossing nets, 1 of each in
+               a macro, so channel sums fell short of the                                                    no channel.
+               row totals (379 against 396).
+R20  low       The soft blockages at the lower ends of the   Not changed: lifting them brings back the       Run 17's placement.
+               south row's channels stay under the stripes   overflow at the channels' mouths for which
+               and take about 0.06 mm2 from the channels.    they were added.
+R21  low       The plan gave 3.39 mm2 for the macros with    Corrected to 3.29 mm2; 2,912 x 1,824 um gives   Floorplan check on run 17: 58.0% with
+               their halos; the LEF sizes give 3.29 mm2.     55.2% with the 1.09 mm2 of run 14's cells.      run 17's placed cells.
+===  ========  ============================================  ==============================================  =========================================

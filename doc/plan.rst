@@ -299,6 +299,11 @@ register beside the macro. No register is added on either path (W = R = 0),
 which meets R <= W <= R + 1. The SRAM wrapper asserts that its two ports never
 address one line in one cycle.
 
+The SRAM wrapper deselects both ports while ``scan_en`` is high. In shift the
+enables and addresses follow the chains, and the macros would otherwise read
+and write random lines at 25 MHz, with same-line collisions and macro power
+that the power and IR-drop figures leave out.
+
 7. Pipeline and latency
 =======================
 
@@ -386,7 +391,7 @@ to the capture register beside the macro.
 The specification asks for a rectangle of about 1.6:1 at 56% utilization
 within 7 mm2. Utilization is the placed standard-cell area (without taps, fill
 and decap) over the core area outside the macros and their 10 um halos. The
-macros take 3.04 mm2 by their LEFs and 3.39 mm2 with their halos, and at
+macros take 3.04 mm2 by their LEFs and 3.29 mm2 with their halos, and at
 D = 23 the placed cells take 1.09 mm2.
 
 At 56% (2,912 x 1,820 um) the south band could not hold the cells, the rest
@@ -444,6 +449,78 @@ The clock enters on the west edge. The flow builds the tree from the kit's
 clock cells. Each macro's two clock pins join the register tree, not a
 separate macro tree.
 
+Each entry's clock gate drives about 68 registers. Global placement gives the
+gate's output net eight times the weight of a data net, so that the
+registers of one gate stay together rather than spreading along their data
+buses.
+
+9.6 Channel budget
+------------------
+
+Every wire between the south band and a macro of the middle or north row
+crosses the rows below it in the vertical channels, because the macros block
+met1 and met2, most of met3 and 98% of met4 over their area. The following
+table gives the vertical tracks on met2 and met4 at the middle of each macro
+row, less the supply straps and times the global router's share (0.65 on
+met2, 0.9 on met4), and the nets with pins both above and below the row. The
+figures come from ``make channel_budget`` on the routed database of run 14.
+
+======  ========  ========  ========  =====
+row     channels  capacity  crossing  usage
+======  ========  ========  ========  =====
+north   5         829       98        12%
+middle  5         800       396       49%
+south   5         1,278     511       40%
+======  ========  ========  ========  =====
+
+The south row's capacity includes the 323 um beside the bridge's fourth
+macro. On the same database the band's rows cover 1.571 mm2 and the rows of
+the channels 0.890 mm2. After routing the standard cells (without taps, fill
+and decap) take 1.268 mm2, of which 1.239 mm2 lie in the band, at 78.9%
+density, and 0.029 mm2 beside the macros.
+
+The arrangement of runs 7 to 14 keeps all logic but the cells beside the
+macros below the south row. The band must then hold 1.24 mm2 of cells at
+the 79% density at which it routed, which takes 1.57 mm2 of rows, a band
+541 um tall and a die 2,000 um tall. That is the outline of section 9.1, and
+the arrangement stops there, at 44% utilization, because its channels hold
+no logic.
+
+At 2,912 x 1,824 um, the outline of the 56% target, the band's rows shrink to
+1.05 mm2 and hold 0.83 mm2 at 79%. The other 0.44 mm2 must go into the
+channels' 0.89 mm2 of rows, at about 49% density, or 0.6 of the band's. The
+south row's channels have 767 tracks to spare, and logic at 0.6 of the
+band's density takes about 0.6 of the share of tracks that the band's own
+logic takes, so the budget holds as long as the crossings do not grow. They
+did grow in runs 7 and 9a, where global placement filled the channels at
+the band's density: 1,083 nets crossed the south row and global route
+overflowed by about 84,000.
+
+9.7 Outline at 1,824 um
+-----------------------
+
+The third outline attempt keeps the macros, halos, pins and channel widths
+of run 14 on a 2,912 x 1,824 um outline (1.6:1, 55.2% at placement) and
+lets logic into the channels at a share of the band's density that falls
+with height. During global placement, stripes of placement blockage across
+the macro rows leave the channels beside the south row all their rows,
+those beside the middle row half and those beside the north row a fifth, so
+that most channel logic stays below the middle row, whose channels are 49%
+used by crossings alone. The stripes are lifted before repair and
+legalization. The attempt is judged at global route after placement, with
+placed timing, against run 16 at 2,000 um with the same settings
+(``DIE_HEIGHT=1824 CHANNEL_SHARE="1.0 0.5 0.2"``).
+
+Run 17 left the channels at 21% density and packed the band to 95%, and
+global route overflowed by 129,100. Run 18 also blocked three rows in ten of
+the band, which put 0.47 mm2 into the channels at 53%. The crossings of the
+middle row then rose from 392 to 562 and those of the south row from 461 to
+665, and overflow reached 234,553 (runs table, runs 17 and 18). Logic in the
+channels adds crossings as fast as it relieves the band, so this arrangement
+does not route at 1,824 um, and the 2,000 um outline of section 9.1 stays.
+The outline goal, the aspect ratio and the utilization stay open, with runs
+7, 17 and 18 as the attempts at 1.6:1.
+
 10. Test
 ========
 
@@ -468,8 +545,9 @@ target         stimulus                                            passes when
 =============  ==================================================  =============================================
 ``scan_sim``   ``shift`` mode with both resets high, and ``clk``   Each chain's output equals its input delayed
                and ``pclk`` in phase at 40 ns. Each chain takes    by exactly its listed length, with no x, over
-               alternating bits, a single one at an offset of its  its length plus at least 64 bits.
-               own, then alternating bits of the other phase.
+               alternating bits, a single one at an offset of its  its length plus at least 64 bits. ``csb0``
+               own, then alternating bits of the other phase.      and ``csb1`` of every macro are 1 before
+                                                                   every clock edge.
 ``xprop_sim``  ``func`` mode. Both resets are low until 203 ns     No control output is x or z, and data is
                with the clocks running. After 300 idle ``clk``     known whenever its qualifier is high. The
                cycles ``ID`` and ``STATUS`` are read over APB.     reads return the reset values, and each
@@ -560,23 +638,34 @@ which are stale for 270 nets that the route stage's repair moved.
 
 ``make stage_slack`` times every setup endpoint at ss as each stage times
 itself and against sign-off's own extraction of the routed design, and joins
-them endpoint by endpoint; drift is a stage's slack less sign-off's. The
-following table gives, from run 14, the drift over the 1,000 endpoints worst
-at sign-off and the proposed margin, the largest of those drifts.
+them endpoint by endpoint; drift is a stage's slack less sign-off's. A stage's
+margin is the largest drift over the 1,000 endpoints worst at sign-off. The
+largest is chosen, not a percentile, because any one of those endpoints can
+set the sign-off slack, and a margin that left 1% of them out would promise
+nothing for the endpoint that fails. The placement and clock-tree figures
+hold the repairs of the later stages as well as the estimate's error, so they
+bound what a stage's slack promises, not the estimate alone.
 
-=======================  =========  ============  =========
-stage                    mean (ns)  99th % (ns)   margin ns
-=======================  =========  ============  =========
-placement, ideal clocks  0.620      1.268         2.234
-clock tree               0.590      1.129         1.797
-global route             -0.228     0.300         0.595
-detailed route           -0.168     -0.092        0.016
-=======================  =========  ============  =========
+Each stage's setup repair aims at its margin. The following table gives the
+drift of run 14, from which the margins were first set, and of run 16, the
+first run with them applied.
 
-The placement and clock-tree figures hold the repairs of the later stages as
-well as the estimate's error, so they bound what a stage's slack promises,
-not the estimate alone. The flow does not apply them yet: its route stage
-aims at 0.05 ns of setup slack on its own extraction.
+=======================  ===========  ===========  ===========  =========
+stage                    largest,     largest,     99th %,      margin ns
+                         run 14 (ns)  run 16 (ns)  run 16 (ns)
+=======================  ===========  ===========  ===========  =========
+placement, ideal clocks  2.234        2.188        2.029        2.234
+clock tree               1.797        1.367        1.318        1.797
+global route             0.595        1.361        1.019        1.361
+detailed route           0.016        0.049        0.031        0.049
+=======================  ===========  ===========  ===========  =========
+
+Run 16's drift exceeded run 14's margins at global route and after detailed
+routing, where its cause was not traced endpoint by endpoint. The margins are
+therefore the larger of the two runs' drifts, and the release run measures
+them again (runs table). At placement the margin
+costs area: setup repair there added 6,693 buffers against 1,931 in run 14,
+5% more placed cells, and fewer hold cells later (runs 15 and 16).
 
 13.4 Hand-off views
 -------------------

@@ -13,26 +13,33 @@ mode with ideal clocks and placement parasitics, unless the record says
 otherwise. Cells are placed standard cells without taps, fill and decap; area
 is their area.
 
-===  ==  ============  ======  ======  =======  ========  ===  ============  ===========================================
-run  D   stage         WNS ns  TNS ns  hold ns  overflow  DRC  cells         change
-===  ==  ============  ======  ======  =======  ========  ===  ============  ===========================================
-1    20  placement     -2.196  -353.4  n/a      17,712    n/a  about 70,000  first full-size placement, early RTL
-2    20  placement     -1.576  -518.0  n/a      n/a       n/a  about 72,800  RTL complete
-3    20  placement     -1.468  -88.4   n/a      n/a       n/a  about 72,800  synthesis at high effort
-4    20  placement     -2.518  -779.0  n/a      n/a       n/a  n/a           synthesis aimed 1.5 ns inside the clock
-5    20  placement     0.000   0.0     n/a      n/a       n/a  about 73,000  setup repair at placement
-6    23  placement     0.000   0.0     n/a      n/a       n/a  84,484        queue depth set to 23
-7    23  placement     0.000   0.0     n/a      82,039    n/a  84,006        outline 2,912 x 1,820 um, repair keeps scan
-8    23  global route  -2.137  -255.6  -0.649   141,194   n/a  95,259        capture registers moved, clock tree
-9g   23  placement     0.000   0.0     n/a      787       n/a  about 84,000  logic below the south row, 2,912 x 2,000 um
-10   23  global route  -1.053  -14.58  -0.130   2,159     n/a  88,009        the outline of 9g in the flow, clock tree
-11   23  route         0.000   0.0     +0.089   n/a       0    about 92,900  detailed route, extracted
-12   23  sign-off      +0.738  0.0     +0.078   n/a       1    96,105        first whole sign-off run, ``clk`` chain ends
-13   23  route         +0.335  0.0     +0.108   4,279     0    n/a           extraction with the kit's rules by corner
-14   23  sign-off      +0.403  0.0     +0.103   2,494     0    82,076        npc padding, kit rules, 20% slew margin
-===  ==  ============  ======  ======  =======  ========  ===  ============  ===========================================
+===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
+run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         utilization    aspect  change
+===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
+1    20   placement     -2.196  -353.4   n/a      17,712    n/a  about 70,000  n/a            n/a     first full-size placement, early RTL
+2    20   placement     -1.576  -518.0   n/a      n/a       n/a  about 72,800  n/a            n/a     RTL complete
+3    20   placement     -1.468  -88.4    n/a      n/a       n/a  about 72,800  n/a            n/a     synthesis at high effort
+4    20   placement     -2.518  -779.0   n/a      n/a       n/a  n/a           n/a            n/a     synthesis aimed 1.5 ns inside the clock
+5    20   placement     0.000   0.0      n/a      n/a       n/a  about 73,000  n/a            n/a     setup repair at placement
+6    23   placement     0.000   0.0      n/a      n/a       n/a  84,484        n/a            n/a     queue depth set to 23
+7    23   placement     0.000   0.0      n/a      82,039    n/a  84,006        56.0% / n/a    1.600   outline 2,912 x 1,820 um, repair keeps scan
+8    23   global route  -2.137  -255.6   -0.649   141,194   n/a  95,259        n/a            1.600   capture registers moved, clock tree
+9g   23   placement     0.000   0.0      n/a      787       n/a  about 84,000  44.0% / n/a    1.456   logic below the south row, 2,912 x 2,000 um
+10   23   global route  -1.053  -14.58   -0.130   2,159     n/a  88,009        44.0% / n/a    1.456   the outline of 9g in the flow, clock tree
+11   23   route         0.000   0.0      +0.089   n/a       0    about 92,900  n/a            1.456   detailed route, extracted
+12   23   sign-off      +0.738  0.0      +0.078   n/a       1    96,105        n/a            1.456   first whole sign-off run, ``clk`` chain ends
+13   23   route         +0.335  0.0      +0.108   4,279     0    n/a           n/a            1.456   extraction with the kit's rules by corner
+14   23   sign-off      +0.403  0.0      +0.103   2,494     0    82,076        44.0% / 51.2%  1.456   npc padding, kit rules, 20% slew margin
+15   23   route         +0.918  0.0      +0.102   5,401     0    86,852        45.1% / n/a    1.456   stage margins, weighted gate nets, hold margin 0.02 ns
+16   23   sign-off      +0.980  0.0      +0.090   1,355     0    86,159        45.2% / 47.6%  1.456   SRAMs off in shift, F1 constraints; timing only
+16a  23   route         +0.262  0.0      +0.120   5,637     0    83,800        44.4% / n/a    1.456   run 14's flow with weighted gate nets alone
+17   23   global route  -2.031  -438.6   -0.162   129,100   n/a  90,280        58.0% / n/a    1.596   2,912 x 1,824 um, channel shares 1, 0.5, 0.2
+18   23   global route  -1.813  -46.2    -0.229   234,553   n/a  96,155        60.3% / n/a    1.596   as 17, shares 1, 0.8, 0.5, band 0.7
+19   23   ECO           +0.518  0.0      +0.150   n/a       0    n/a           n/a            1.456   ECO stage on run 14's routed design, tight targets
+===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
-Overflow is the global router's total on met1 to met4, where a scratch global
-route was run; n/a marks a run that stopped before global routing. On a route
+Utilization follows the plan's definition (section 9.1), at placement and
+after routing, and the aspect ratio is width over height. Overflow is the
+global router's total on met1 to met4, where a scratch global route was run; n/a marks a run that stopped before global routing. On a route
 row the DRC column counts the router's violations at the end, and on a
 sign-off row the faults of sign-off's DRC deck.
