@@ -621,17 +621,72 @@ the slow cells and the narrowest with the fast, as sign-off does, and keeps
 -------------
 
 ``make layer_rc_fit`` fits per-layer R and C on met1 to met4, and via R, to
-the nets of the 200 worst setup paths extracted with the slow rules, and
-keeps the fit only if the global-route estimate then gives every path's delay
-within 5% of extraction. On run 14 the fit missed that bound (worst 5.88%,
-mean 1.46%, three paths over 5%, against 10.44% and 2.49% with the platform's
-values), so the release keeps the platform's values and the fit stays open.
-The worst paths err both ways on the same layers: a path to ``u_q_b.header[63]``
-is estimated 5.9% slow and one to ``u_q_b.header[58]`` 5.8% fast, because the
-global route puts some of their nets on other layers and at other lengths
-than the router does. A value per layer scales all such nets alike, so it
-cannot correct both. The fit also reads the routed database's global routes,
-which are stale for 270 nets that the route stage's repair moved.
+the nets of the 200 worst setup paths extracted with the slow rules. The
+global-route estimate with the fitted values must then give every path's
+data path delay within 5% of extraction. The fit reads the routed database
+and, in its own session, removes the wire and guides of every signal net and
+routes the netlist again globally. The stored global routes are not used,
+because they are stale for 270 nets that the route stage's repair moved. The
+new route takes the route stage's layer ranges, layer adjustments and default
+share of critical nets, and is timed with the flow's wire values, as the
+route stage's is. Each layer's extracted values per um of routed wire are
+scaled by routed over estimated length, and then all values are moved
+together to lower the worst path error, each within its range. A second
+session routes the netlist again with the fitted values as the flow's wire
+values and checks them on that route, since the global router places
+critical nets by their slack. The fit is kept only if it holds on both
+routes.
+
+The following table gives each value's range beside the kit's values.
+Capacitance is that of a min-width wire, the only width that the router draws
+for signals. It runs from a wire with no neighbour to one between two
+neighbours at the least spacing, over every pattern of layers above and below
+in the slow rules. Resistance runs from the lower of the technology LEF's
+sheet resistance and the fast rules to the slow rules, all at min width.
+
+=====  ===============  ===========  ================  ====================  ===========
+layer  C range fF/um    C platform   R range ohm/um    R LEF, fast, slow     R platform
+=====  ===============  ===========  ================  ====================  ===========
+met1   0.046 to 0.232   0.172        0.893 to 1.665    0.893, 0.937, 1.665   0.893
+met2   0.043 to 0.234   0.136        0.893 to 1.665    0.893, 0.937, 1.665   0.893
+met3   0.047 to 0.252   0.215        0.127 to 0.232    0.157, 0.127, 0.232   0.157
+met4   0.046 to 0.240   0.148        0.127 to 0.232    0.157, 0.127, 0.232   0.157
+=====  ===============  ===========  ================  ====================  ===========
+
+Every signal via of the routed design has one cut, and the kit gives one
+resistance a cut, so each via is held at the LEF's value: 9.3 ohm for mcon,
+4.5 for via and 3.41 for via2 and via3. The platform's values are 9.25, 4.5,
+3.37 and 0.377 ohm.
+
+The following table gives the error of the data path delay on the 200 paths.
+Fit 1 is that of run 14, and the rest come from run 16 on run 14's routed
+design.
+
+======================================  ======  =====  =======
+estimate                                worst   mean   over 5%
+======================================  ======  =====  =======
+stored global route, platform values    10.44%  2.49%  16
+stored global route, fit 1              5.88%   1.46%  3
+new global route, platform values       8.31%   1.62%  4
+new global route, fit                   4.09%   1.95%  0
+route timed with the fit, fit           5.26%   1.86%  3
+======================================  ======  =====  =======
+
+The fit meets the bound on the route it was fitted to but not on the route
+that its own values give, so the release keeps the platform's values and the
+target stays open. The miss lies in the global route rather than in the
+values. The global router gives critical nets the upper layers by their
+slack, and the slack follows the wire values, so three routes of the same
+netlist, timed with the platform's values, the fit and a second fit, move a
+path's error by up to 5.8% (2.3% rms) under one set of values. The best
+values over all three routes reach 4.93% on a linear model, with no margin.
+The new route follows the router no more closely than the stored one. On the
+path nets it lays 1.35 times the routed length (1.8 times on met3 and met4),
+and 82% of the routed wire lies on the same layer in both. Routed without
+critical nets (``-critical_nets_percentage 0``), the global route no longer
+depends on the wire values, and a fit on it reached 3.96% (mean 1.33%) and
+held on its own route. A flow whose global route and route stages route that
+way could close the target, on a new layout fitted again.
 
 13.3 Stage margins
 ------------------

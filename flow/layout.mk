@@ -171,18 +171,29 @@ stage_slack: $(STAGE_SLACK_FILES)
 # Layer RC fitted to extraction on the worst setup paths
 # ------------------------------------------------------------------------------
 
-# Reads the routed database as it stands and rebuilds no stage. A fit that
-# passes is copied by hand from build/layer_rc/layer_rc.tcl to
-# flow/layer_rc.tcl, which every stage from placement on then reads.
-# LAYER_RC_CHECK=FILE judges that file against extraction in place of a fit.
+# Reads the routed database and rebuilds no stage. The fit routes the nets
+# again globally in its own session and writes nothing back. A fit is kept
+# only if it also holds on the global route that its own values give, which
+# a second session checks in $(LAYER_RC_DIR)/own_route; otherwise it is
+# renamed layer_rc.rejected.tcl. A fit that is kept is copied by hand from
+# build/layer_rc/layer_rc.tcl to flow/layer_rc.tcl, which every stage from
+# placement on then reads. LAYER_RC_CHECK=FILE judges that file alone.
 LAYER_RC_DIR   := build/layer_rc
 LAYER_RC_CHECK ?=
+LAYER_RC_RUN    = $(PNR_RUN) scripts/layer_rc_fit.tcl 2>&1
 
 .PHONY: layer_rc_fit
 layer_rc_fit:
 	@mkdir -p $(LAYER_RC_DIR)
-	LAYER_RC_DIR=$(LAYER_RC_DIR) LAYER_RC_CHECK=$(LAYER_RC_CHECK) $(PNR_RUN) scripts/layer_rc_fit.tcl 2>&1 \
-	    | tee $(LAYER_RC_DIR)/$(if $(LAYER_RC_CHECK),layer_rc_check,layer_rc_fit).log
+ifneq ($(LAYER_RC_CHECK),)
+	LAYER_RC_DIR=$(LAYER_RC_DIR) LAYER_RC_CHECK=$(LAYER_RC_CHECK) $(LAYER_RC_RUN) | tee $(LAYER_RC_DIR)/layer_rc_check.log
+else
+	LAYER_RC_DIR=$(LAYER_RC_DIR) $(LAYER_RC_RUN) | tee $(LAYER_RC_DIR)/layer_rc_fit.log
+	@mkdir -p $(LAYER_RC_DIR)/own_route
+	LAYER_RC_DIR=$(LAYER_RC_DIR)/own_route LAYER_RC_CHECK=$(LAYER_RC_DIR)/layer_rc.tcl $(LAYER_RC_RUN) \
+	    | tee $(LAYER_RC_DIR)/own_route/layer_rc_check.log \
+	    || { mv -f $(LAYER_RC_DIR)/layer_rc.tcl $(LAYER_RC_DIR)/layer_rc.rejected.tcl; exit 1; }
+endif
 
 # ------------------------------------------------------------------------------
 # Channel budget: vertical tracks and crossing nets at each macro row

@@ -36,6 +36,7 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 17   23   global route  -2.031  -438.6   -0.162   129,100   n/a  90,280        58.0% / n/a    1.596   2,912 x 1,824 um, channel shares 1, 0.5, 0.2
 18   23   global route  -1.813  -46.2    -0.229   234,553   n/a  96,155        60.3% / n/a    1.596   as 17, shares 1, 0.8, 0.5, band 0.7
 19   23   ECO           +0.518  0.0      +0.150   n/a       0    n/a           n/a            1.456   ECO stage on run 14's routed design, tight targets
+20   23   layer RC      n/a     n/a      n/a      n/a       n/a  n/a           n/a            1.456   third layer RC fit on a fresh global route of run 14: 5.26% worst
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and

@@ -12,19 +12,27 @@ set fit_layers     {met1 met2 met3 met4}
 set fit_vias       {mcon via via2 via3}
 set platform_rc    $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
-# Rounds of the capacitance adjustment on path delays, and the step of each
-# layer's capacitance that measures its effect
-set refine_rounds  3
+# Rounds of the joint adjustment on path delays, the step of each value that
+# measures its effect, and the most that one round moves a value
+set refine_rounds  4
 set refine_step    0.15
+set refine_reach   0.3
 
-# A file given here is judged against extraction in place of a fit
+# A file given here is judged against extraction in place of a fit. It
+# stands in for the flow's wire values, so that the new global route goes
+# by its own estimates.
 set check_rc       [setting_from_env LAYER_RC_CHECK ""]
+if {$check_rc ne ""} {
+    set layer_rc $check_rc
+}
 
-# Extraction rules of the slow corner, as the route stage extracts it
+# Extraction rules of the slow corner, as the route stage extracts it, and
+# of the fast one for the low end of each layer's resistance
 set rc_rules       [setting_from_env LAYER_RC_RULES \
                         [expr {[info exists kit(rc_rules,slow)] ? $kit(rc_rules,slow) : ""}]]
-if {$rc_rules eq ""} {
-    error "no extraction rules for the slow corner in the kit set-up"
+set fast_rules     [expr {[info exists kit(rc_rules,fast)] ? $kit(rc_rules,fast) : ""}]
+if {$rc_rules eq "" || $fast_rules eq ""} {
+    error "no extraction rules for the slow and fast corners in the kit set-up"
 }
 
 read_corner_views
@@ -32,9 +40,15 @@ read_db $route_dir/$design.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_rc
+
+# Layers and adjustments of the route stage, for the new global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer share} $groute_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
 
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $fit_dir
 set report_file [expr {$check_rc eq "" ? "$fit_dir/fit_report.txt" : "$fit_dir/check_report.txt"}]
@@ -417,6 +431,147 @@ proc residual_summary {rows values coefficients} {
     return [expr {sqrt($squares / $total)}]
 }
 
+# Capacitance of a min-width wire in the kit's rules, pF/um: the lowest
+# with no neighbour and the highest between two at the least spacing, over
+# every pattern of layers above and below. Rules count li1 as metal 1.
+proc rules_capacitance {file layer} {
+    set level [[$::tech findLayer $layer] getRoutingLevel]
+    set low ""
+    set high ""
+    set table ""
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^Metal (\d+) (OVER|UNDER) \d+( UNDER \d+)?\s*$} $line -> metal]} {
+            set table $metal
+            set rows {}
+        } elseif {[string match "END DIST*" $line]} {
+            if {$table eq $level && [llength $rows] > 0} {
+                set rows [lsort -real -index 0 $rows]
+                foreach row [list [lindex $rows 0] [lindex $rows end]] {
+                    lassign $row distance coupling fringe
+                    set total [expr {2 * $coupling + $fringe}]
+                    if {$low eq "" || $total < $low} {
+                        set low $total
+                    }
+                    if {$high eq "" || $total > $high} {
+                        set high $total
+                    }
+                }
+            }
+            set table ""
+        } elseif {$table ne "" && [regexp {^[0-9.]+\s} $line]} {
+            lappend rows [lrange $line 0 2]
+        }
+    }
+    close $channel
+    if {$low eq ""} {
+        error "no capacitance table for $layer in $file"
+    }
+    return [list $low $high]
+}
+
+# Resistance of a min-width wire in the kit's rules, kohm/um
+proc rules_resistance {file layer} {
+    set level [[$::tech findLayer $layer] getRoutingLevel]
+    set channel [open $file]
+    set found 0
+    set resistance ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp "^Metal $level RESOVER 0\\s*\$" $line]} {
+            set found 1
+        } elseif {$found && [regexp {^[0-9.]+\s} $line]} {
+            set resistance [lindex $line 3]
+            break
+        }
+    }
+    close $channel
+    if {$resistance eq ""} {
+        error "no resistance for $layer in $file"
+    }
+    return $resistance
+}
+
+# Width (um) and resistance (ohm a square, or a cut) of each layer of the
+# technology LEF. The database's own values are not used, because
+# set_layer_rc in this and earlier sessions overwrites them.
+proc lef_layers {file} {
+    set layers {}
+    set layer ""
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+        } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*\$" $line]} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s*WIDTH\s+([0-9.]+)\s*;} $line -> width]
+                  && ![dict exists $layers $layer width]} {
+            dict set layers $layer width $width
+        } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> - value]} {
+            dict set layers $layer resistance $value
+        }
+    }
+    close $channel
+    return $layers
+}
+
+# Kit values and physical range of each fitted value, keyed by layer and
+# position in a value entry (1 capacitance, 2 resistance). The low end of a
+# layer's resistance is the lower of the LEF's sheet resistance and the fast
+# rules at min width, the high end the slow rules. Vias keep the LEF's
+# resistance a cut, because the kit gives no other and every signal via of
+# the router has one cut.
+proc physical_ranges {} {
+    set lef [lef_layers $::tech_lef]
+    set ranges {}
+    foreach layer $::fit_layers {
+        if {![dict exists $lef $layer resistance] || ![dict exists $lef $layer width]} {
+            error "no width or sheet resistance for $layer in $::tech_lef"
+        }
+        set sheet [expr {[dict get $lef $layer resistance] / [dict get $lef $layer width] / 1000.0}]
+        set fast [rules_resistance $::fast_rules $layer]
+        set slow [rules_resistance $::rc_rules $layer]
+        dict set ranges $layer,1 [rules_capacitance $::rc_rules $layer]
+        dict set ranges $layer,2 [list [expr {min($sheet, $fast)}] $slow]
+        dict set ranges $layer,kit [list $sheet $fast $slow]
+    }
+    foreach via $::fit_vias {
+        if {![dict exists $lef $via resistance]} {
+            error "no resistance for $via in $::tech_lef"
+        }
+        set cut [expr {[dict get $lef $via resistance] / 1000.0}]
+        dict set ranges $via,2 [list $cut $cut]
+        dict set ranges $via,kit [list $cut]
+    }
+    return $ranges
+}
+
+# Values outside their range, as text. Written values keep five figures,
+# so the ends give way by that much.
+proc range_faults {values ranges} {
+    set faults {}
+    foreach parameter $::parameters {
+        lassign $parameter name index
+        set value [lindex [dict get $values $name] $index]
+        lassign [dict get $ranges $name,$index] low high
+        if {$value < $low * (1 - 1e-4) || $value > $high * (1 + 1e-4)} {
+            lappend faults [format "%s %s %.4e outside %.4e to %.4e" $name \
+                                [expr {$index == 1 ? "C" : "R"}] $value $low $high]
+        }
+    }
+    return $faults
+}
+
+proc clip_to_ranges {values ranges} {
+    foreach parameter $::parameters {
+        lassign $parameter name index
+        lassign [dict get $ranges $name,$index] low high
+        set entry [dict get $values $name]
+        dict set values $name [lreplace $entry $index $index \
+                                   [expr {min($high, max($low, [lindex $entry $index]))}]]
+    }
+    return $values
+}
+
 # Values of set_layer_rc in a file: layer or via name to {kind capacitance
 # resistance}
 proc read_layer_rc {file} {
@@ -491,11 +646,92 @@ proc placement_lengths {nets} {
     return $lengths
 }
 
-# Step of the capacitance multipliers that minimizes the worst path error
-# on a linear model of the errors (one column of slopes per layer). The
-# largest error is approached by Newton steps on ever higher powers of the
-# errors, which stay smooth where the largest one changes hands.
-proc minimax_step {errors slopes} {
+# A new global route of the routed netlist. The stored routes of nets that
+# the route stage's repair moved are stale, and a global route over drawn
+# wires keeps them, so every signal net loses its wire and guides first.
+# Nothing of this session is written back.
+proc fresh_global_route {} {
+    set wired 0
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr wired
+        }
+        $net clearGuides
+    }
+
+    # Critical nets take the router's default share, as in the route stage
+    tee -variable route_log {global_route -allow_congestion -verbose}
+    set overflow ""
+    set in_table 0
+    foreach line [split $route_log \n] {
+        if {[string match "*Final congestion report*" $line]} {
+            set in_table 1
+        } elseif {$in_table && [regexp {^\s*Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} \
+                                    $line -> overflow]} {
+            break
+        }
+    }
+    if {$overflow eq "" || ![regexp {Total wirelength:\s*([0-9.]+)} $route_log -> wire_length]
+        || ![regexp {Routed nets:\s*(\d+)} $route_log -> routed]} {
+        error "global route: no final congestion table, wire length or net count in the router's output"
+    }
+
+    # A net that is not routed anew keeps a stale estimate
+    if {$routed < $wired} {
+        error "the new global route routed $routed of the $wired nets that had wire"
+    }
+    return [dict create wired $wired overflow $overflow wire_length $wire_length]
+}
+
+# Agreement of estimated with routed lengths on the path nets: totals by
+# layer, the share of nets whose length is within 10% and 25% of the
+# routed one, the median ratio, and the share of routed wire that the
+# estimate lays on the same layer of the same net
+proc agreement {nets routed estimated} {
+    set totals {}
+    set ratios {}
+    set near 0
+    set fair 0
+    set same 0.0
+    set all 0.0
+    foreach name $nets {
+        set routed_total 0.0
+        set estimated_total 0.0
+        foreach layer $::fit_layers length [dict get $routed $name] {
+            set estimate [dict get $estimated $name $layer]
+            dict set totals $layer [expr {[measure_value $totals $layer] + $estimate}]
+            set routed_total [expr {$routed_total + $length}]
+            set estimated_total [expr {$estimated_total + $estimate}]
+            set same [expr {$same + min($length, $estimate)}]
+        }
+        set all [expr {$all + $routed_total}]
+        set ratio [expr {$estimated_total / $routed_total}]
+        lappend ratios $ratio
+        if {abs($ratio - 1) <= 0.1} {
+            incr near
+        }
+        if {abs($ratio - 1) <= 0.25} {
+            incr fair
+        }
+    }
+    set count [llength $nets]
+    set ratios [lsort -real $ratios]
+    return [dict create totals $totals near [expr {double($near) / $count}] \
+                fair [expr {double($fair) / $count}] median [lindex $ratios [expr {$count / 2}]] \
+                same [expr {$same / $all}]]
+}
+
+# Step of the value multipliers that minimizes the worst path error on a
+# linear model of the errors (one column of slopes a value), each step held
+# between its lower and upper bound. The largest error is approached by
+# projected Newton steps on ever higher powers of the errors, which stay
+# smooth where the largest one changes hands.
+proc minimax_step {errors slopes lower upper} {
     set size [llength $slopes]
     set step [lrepeat $size 0.0]
     foreach power {8 16 32 64} {
@@ -510,31 +746,58 @@ proc minimax_step {errors slopes} {
             for {set i 0} {$i < $size} {incr i} {
                 set sum 0.0
                 foreach slope [lindex $slopes $i] value $residuals {
-                    set sum [expr {$sum + $power * $slope * ($value / $scale) ** ($power - 1)}]
+                    set sum [expr {$sum + $power * $slope / $scale * ($value / $scale) ** ($power - 1)}]
                 }
-                lappend gradient [expr {-$sum}]
+                lappend gradient $sum
                 set row {}
                 for {set j 0} {$j < $size} {incr j} {
                     set sum 0.0
                     foreach first [lindex $slopes $i] second [lindex $slopes $j] value $residuals {
-                        set sum [expr {$sum + $power * ($power - 1) * $first * $second
+                        set sum [expr {$sum + $power * ($power - 1) * $first * $second / $scale ** 2
                                        * ($value / $scale) ** ($power - 2)}]
                     }
-                    lappend row [expr {$i == $j && $sum == 0 ? 1.0 : $sum}]
+                    lappend row $sum
                 }
                 lappend hessian $row
             }
-            set direction [linear_solve $hessian $gradient]
+
+            # Values at a bound that the gradient pushes against stay there
+            set free {}
+            for {set i 0} {$i < $size} {incr i} {
+                set value [lindex $step $i]
+                set slope [lindex $gradient $i]
+                if {!(($value <= [lindex $lower $i] && $slope > 0) || ($value >= [lindex $upper $i] && $slope < 0))} {
+                    lappend free $i
+                }
+            }
+            if {[llength $free] == 0} {
+                break
+            }
+            set largest [tcl::mathfunc::max {*}[lmap i $free {lindex $hessian $i $i}]]
+            set sub_hessian [lmap i $free {lmap j $free {
+                expr {[lindex $hessian $i $j] + ($i == $j ? 1e-9 * $largest + 1e-30 : 0.0)}
+            }}]
+            set direction [linear_solve $sub_hessian [lmap i $free {expr {-[lindex $gradient $i]}}]]
             if {$direction eq ""} {
                 break
             }
-            set cost [power_cost [model_residuals $errors $slopes $step] $scale $power]
+
+            set cost [power_cost $residuals $scale $power]
+            set moved 0
             for {set length 1.0} {$length > 1e-6} {set length [expr {$length / 2}]} {
-                set trial [lmap value $step move $direction {expr {$value + $length * $move}}]
+                set trial $step
+                foreach i $free move $direction {
+                    lset trial $i [expr {min([lindex $upper $i], max([lindex $lower $i],
+                                                                      [lindex $step $i] + $length * $move))}]
+                }
                 if {[power_cost [model_residuals $errors $slopes $trial] $scale $power] < $cost} {
                     set step $trial
+                    set moved 1
                     break
                 }
+            }
+            if {!$moved} {
+                break
             }
         }
     }
@@ -599,48 +862,91 @@ foreach record $records {
 close $channel
 
 # =============================================================================
-# Routed and estimated lengths of the path nets
+# Routed wires and stored global routes of the path nets
 # =============================================================================
 
 write_spef -nets [lmap name $path_nets {set net_objects($name)}] $fit_dir/path_nets.spef
 set totals [spef_totals $fit_dir/path_nets.spef]
 
-set platform_values [read_layer_rc $platform_rc]
-set estimated [estimated_lengths $platform_values $path_nets]
-set placed [placement_lengths $path_nets]
-source $platform_rc
-
-set fit_nets {}
-set routed_rows {}
-set placed_rows {}
-set capacitance_values {}
-set resistance_values {}
-set routed_lengths {}
-set estimated_total {}
-set channel [open $fit_dir/nets.txt w]
-puts $channel "Path nets: routed length (r), global route estimate length (e), um; vias; extracted C and R"
-puts $channel [format "%-36s %s %s %9s %9s %s %10s %10s" net \
-                   [join [lmap layer $fit_layers {format "%9s" "$layer r"}]] \
-                   [join [lmap layer $fit_layers {format "%9s" "$layer e"}]] "x place" "y place" \
-                   [join [lmap via $fit_vias {format "%5s" $via}]] "C pF" "R ohm"]
+set measures {}
 foreach name $path_nets {
     set net [$block findNet $name]
     if {$net eq "NULL" || ![dict exists $totals $name]} {
         error "path net $name has no database net or no extracted values"
     }
-    set measure [wire_measure $net]
+    dict set measures $name [wire_measure $net]
+}
+
+set platform_values [read_layer_rc $platform_rc]
+set parameters {}
+foreach layer $fit_layers {
+    lappend parameters [list $layer 1] [list $layer 2]
+}
+foreach via $fit_vias {
+    lappend parameters [list $via 2]
+}
+set ranges [physical_ranges]
+set moving {}
+foreach parameter $parameters {
+    lassign [dict get $ranges [join $parameter ,]] low high
+    if {$high > $low} {
+        lappend moving $parameter
+    }
+}
+
+set stored_lengths [estimated_lengths $platform_values $path_nets]
+set stored_summary [error_summary [global_route_errors $platform_values]]
+puts [format "layer rc     %d paths, %d nets, stored global routes, platform worst %.2f%%, %.1f min" \
+          [llength $records] [llength $path_nets] [expr {100 * [dict get $stored_summary worst]}] \
+          [expr {([clock seconds] - $started) / 60.0}]]
+
+# =============================================================================
+# New global route
+# =============================================================================
+
+# Critical nets of the new route go by the slack of global route estimates
+# with the flow's wire values, as in the route stage
+set started [clock seconds]
+set route_values [expr {[file exists $layer_rc] ? $layer_rc : $platform_rc}]
+set_wire_values
+estimate_parasitics -global_routing
+set fresh_route [fresh_global_route]
+set estimated [estimated_lengths $platform_values $path_nets]
+set placed [placement_lengths $path_nets]
+source $platform_rc
+puts [format "layer rc     new global route, overflow %d, %.1f min" [dict get $fresh_route overflow] \
+          [expr {([clock seconds] - $started) / 60.0}]]
+
+set fit_nets {}
+set routed_rows {}
+set capacitance_values {}
+set resistance_values {}
+set routed_lengths {}
+set routed_by_net {}
+set estimated_total {}
+set channel [open $fit_dir/nets.txt w]
+puts $channel "Path nets: routed length (r), stored global route (s) and new global route (e) as the\
+               estimate lays them, um; vias; extracted C and R"
+puts $channel [format "%-36s %s %s %s %9s %9s %s %10s %10s" net \
+                   [join [lmap layer $fit_layers {format "%9s" "$layer r"}]] \
+                   [join [lmap layer $fit_layers {format "%9s" "$layer s"}]] \
+                   [join [lmap layer $fit_layers {format "%9s" "$layer e"}]] "x place" "y place" \
+                   [join [lmap via $fit_vias {format "%5s" $via}]] "C pF" "R ohm"]
+foreach name $path_nets {
+    set measure [dict get $measures $name]
     set routed [lmap layer $fit_layers {layer_length $measure $layer}]
     if {[tcl::mathop::+ {*}$routed] == 0} {
         continue
     }
     set vias [lmap via $fit_vias {measure_value $measure $via}]
+    set stored [lmap layer $fit_layers {dict get $stored_lengths $name $layer}]
     set estimate [lmap layer $fit_layers {dict get $estimated $name $layer}]
     set placement [list [dict get $placed $name h] [dict get $placed $name v]]
     lassign [dict get $totals $name] capacitance resistance
 
     lappend fit_nets $name
+    dict set routed_by_net $name $routed
     lappend routed_rows [concat $routed $vias]
-    lappend placed_rows $placement
     lappend capacitance_values $capacitance
     lappend resistance_values [expr {$resistance / 1000.0}]
     foreach layer $fit_layers length $estimate {
@@ -650,8 +956,9 @@ foreach name $path_nets {
                                                         + [measure_value $measure $layer,$side]}]
         }
     }
-    puts $channel [format "%-36s %s %s %9.1f %9.1f %s %10.5f %10.2f" $name \
+    puts $channel [format "%-36s %s %s %s %9.1f %9.1f %s %10.5f %10.2f" $name \
                        [join [lmap length $routed {format %9.1f $length}]] \
+                       [join [lmap length $stored {format %9.1f $length}]] \
                        [join [lmap length $estimate {format %9.1f $length}]] {*}$placement \
                        [join [lmap count $vias {format %5d $count}]] $capacitance $resistance]
 }
@@ -664,8 +971,17 @@ foreach layer $fit_layers {
         error "the global route estimate gives no length on $layer"
     }
 }
-puts [format "layer rc     %d paths, %d nets with wires, %.1f min" \
-          [llength $records] [llength $fit_nets] [expr {([clock seconds] - $started) / 60.0}]]
+
+# Path nets with routed wire but none in the new estimate
+set bare 0
+foreach name $fit_nets {
+    if {[tcl::mathop::+ {*}[lmap layer $fit_layers {dict get $estimated $name $layer}]] == 0} {
+        incr bare
+    }
+}
+
+set stored_agreement [agreement $fit_nets $routed_by_net $stored_lengths]
+set fresh_agreement [agreement $fit_nets $routed_by_net $estimated]
 
 # =============================================================================
 # Fit
@@ -685,15 +1001,11 @@ set routed_residual [residual_summary [lmap row $routed_rows {lrange $row 0 3}] 
                          $capacitances]
 
 set started [clock seconds]
-set before [global_route_errors $platform_values]
-set before_summary [error_summary $before]
-
 if {$check_rc eq ""} {
-    # The global route estimate lays wires longer than the router does and on
+    # The estimate lays the path nets longer than the router does, and on
     # other layers. Each layer's routed values are scaled by routed over
-    # estimated length on that layer, and vias keep their routed values. A
-    # least squares fit to the estimate's own lengths, net by net, foretold
-    # capacitance poorly on this block (40% rms) and set met2 to 0.
+    # estimated length on that layer, vias keep their routed values, and
+    # all are then held within their ranges.
     set fitted $platform_values
     foreach layer $fit_layers {
         set scale [expr {[layer_length $routed_lengths $layer] / [dict get $estimated_total $layer]}]
@@ -703,39 +1015,48 @@ if {$check_rc eq ""} {
     foreach via $fit_vias {
         dict set fitted $via [dict get $routed_fit $via]
     }
-    set scaled_errors [global_route_errors $fitted]
-    set scaled_summary [error_summary $scaled_errors]
+    set fitted [clip_to_ranges $fitted $ranges]
+    set errors [global_route_errors $fitted]
+    set scaled_summary [error_summary $errors]
 
     # Scaling keeps the ratios between layers that the router gives, which
-    # need not suit the paths. Each layer's capacitance is moved by a step,
-    # the slopes of the path errors give a linear model, and the multipliers
-    # that minimize the worst error on it are tried. Resistance is left
-    # alone, because a 15% step of it moved the mean path error by under
-    # 0.02%. A round is kept only if it gains, and later rounds run only
-    # while the bound is missed.
-    set errors $scaled_errors
+    # need not suit the paths. Every value is moved by a step in turn, the
+    # slopes of the path errors give a linear model, and the multipliers
+    # that minimize the worst error on it within the ranges are tried. A
+    # round is kept only if it gains, and later rounds run only while the
+    # bound is missed.
     set summary $scaled_summary
     for {set round 1} {$round == 1 || ($round <= $refine_rounds && [dict get $summary worst] > $error_bound)} \
         {incr round} {
         set slopes {}
-        foreach layer $fit_layers {
+        set lower {}
+        set upper {}
+        foreach parameter $moving {
+            lassign $parameter name index
+            set value [lindex [dict get $fitted $name] $index]
+            lassign [dict get $ranges $name,$index] low high
+            set move [expr {$value * (1 + $refine_step) <= $high ? $refine_step : -$refine_step}]
             set trial $fitted
-            dict set trial $layer [lreplace [dict get $fitted $layer] 1 1 \
-                                       [expr {[lindex [dict get $fitted $layer] 1] * (1 + $refine_step)}]]
-            lappend slopes [lmap moved [global_route_errors $trial] value $errors {
-                expr {($moved - $value) / $refine_step}
+            dict set trial $name [lreplace [dict get $fitted $name] $index $index [expr {$value * (1 + $move)}]]
+            lappend slopes [lmap moved [global_route_errors $trial] error $errors {
+                expr {($moved - $error) / $move}
             }]
+            lappend lower [expr {max(-$refine_reach, $low / $value - 1)}]
+            lappend upper [expr {min($refine_reach, $high / $value - 1)}]
         }
-        set step [minimax_step $errors $slopes]
+        set step [minimax_step $errors $slopes $lower $upper]
         set trial $fitted
-        foreach layer $fit_layers move $step {
-            dict set trial $layer [lreplace [dict get $fitted $layer] 1 1 \
-                                       [expr {[lindex [dict get $fitted $layer] 1] * max(0.1, 1 + $move)}]]
+        foreach parameter $moving move $step {
+            lassign $parameter name index
+            set entry [dict get $trial $name]
+            dict set trial $name [lreplace $entry $index $index [expr {[lindex $entry $index] * (1 + $move)}]]
         }
+        set trial [clip_to_ranges $trial $ranges]
         set trial_errors [global_route_errors $trial]
         set trial_summary [error_summary $trial_errors]
-        puts [format "layer rc     adjustment round %d: worst %.2f%% against %.2f%%" $round \
-                  [expr {100 * [dict get $trial_summary worst]}] [expr {100 * [dict get $summary worst]}]]
+        puts [format "layer rc     adjustment round %d: worst %.2f%% against %.2f%%, %.1f min" $round \
+                  [expr {100 * [dict get $trial_summary worst]}] [expr {100 * [dict get $summary worst]}] \
+                  [expr {([clock seconds] - $started) / 60.0}]]
         if {[dict get $trial_summary worst] >= [dict get $summary worst]} {
             break
         }
@@ -744,18 +1065,21 @@ if {$check_rc eq ""} {
         set summary $trial_summary
     }
 
-    # Placement estimates along x and y, by their own lengths. Resistance is
-    # the routed resistance along that direction over the placement length.
-    set wire_capacitances [nonnegative_fit $placed_rows $capacitance_values]
+    # Placement estimates take the fitted layer values mixed by the routed
+    # length along x and along y, so that they stay within the ranges too
     set wire_values {}
-    foreach side {h v} index {0 1} capacitance $wire_capacitances {
+    foreach side {h v} {
+        set capacitance 0.0
         set resistance 0.0
+        set length 0.0
         foreach layer $fit_layers {
-            set resistance [expr {$resistance + [lindex [dict get $routed_fit $layer] 2]
-                                  * [measure_value $routed_lengths $layer,$side]}]
+            set share [measure_value $routed_lengths $layer,$side]
+            lassign [dict get $fitted $layer] kind layer_capacitance layer_resistance
+            set capacitance [expr {$capacitance + $layer_capacitance * $share}]
+            set resistance [expr {$resistance + $layer_resistance * $share}]
+            set length [expr {$length + $share}]
         }
-        set length [tcl::mathop::+ {*}[lmap row $placed_rows {lindex $row $index}]]
-        lappend wire_values $capacitance [expr {$resistance / $length}]
+        lappend wire_values [expr {$capacitance / $length}] [expr {$resistance / $length}]
     }
     lassign $wire_values h_capacitance h_resistance v_capacitance v_resistance
 
@@ -767,9 +1091,10 @@ if {$check_rc eq ""} {
     puts $channel "# [string repeat = 77]"
     puts $channel "# Generated by scripts/layer_rc_fit.tcl from route run $route_stamp; do not edit."
     puts $channel ""
-    puts $channel "# Capacitance pF/um, resistance kohm/um, via resistance kohm. The values"
-    puts $channel "# suit the estimates alone: the global route lays longer wires than the"
-    puts $channel "# router. li1, met5 and via4 carry no signal wire and keep the platform's."
+    puts $channel "# Capacitance pF/um, resistance kohm/um, via resistance kohm, each within"
+    puts $channel "# its layer's physical range. The values suit global route estimates, which"
+    puts $channel "# lay longer wires than the router. li1, met5 and via4 carry no signal wire"
+    puts $channel "# and keep the platform's."
     dict for {name entry} $fitted {
         lassign $entry kind capacitance resistance
         if {$kind eq "via"} {
@@ -780,7 +1105,7 @@ if {$check_rc eq ""} {
         }
     }
     puts $channel ""
-    puts $channel "# Placement estimates, on their own lengths along x and y"
+    puts $channel "# Placement estimates, the layer values mixed by routed length along x and y"
     puts $channel [format "set_wire_rc -signal -h_capacitance %.4e -h_resistance %.4e \\" \
                        $h_capacitance $h_resistance]
     puts $channel [format "    -v_capacitance %.4e -v_resistance %.4e" $v_capacitance $v_resistance]
@@ -790,6 +1115,7 @@ if {$check_rc eq ""} {
     set used_rc $check_rc
     set fitted [dict merge $platform_values [read_layer_rc $check_rc]]
 }
+set faults [range_faults $fitted $ranges]
 
 # =============================================================================
 # Paths on estimates, platform values and those used
@@ -810,19 +1136,12 @@ set after_arrival_summary [error_summary [path_errors $records arrival]]
 
 source $platform_rc
 estimate_parasitics -global_routing
+set before [path_errors $records]
+set before_summary [error_summary $before]
 set before_arrival_summary [error_summary [path_errors $records arrival]]
 source $used_rc
-set passed [expr {[dict get $after_summary worst] <= $error_bound}]
+set passed [expr {[dict get $after_summary worst] <= $error_bound && [llength $faults] == 0}]
 puts [format "layer rc     estimates compared in %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
-
-# Path nets that the estimate leaves without wire
-estimate_parasitics -global_routing
-set bare 0
-foreach name $path_nets {
-    if {[get_property $net_objects($name) wire_capacitance] == 0} {
-        incr bare
-    }
-}
 
 # =============================================================================
 # Report
@@ -833,31 +1152,71 @@ puts $report "Layer RC of $design against extraction, route run $route_stamp"
 puts $report ""
 if {$check_rc eq ""} {
     puts $report "Fitted to [llength $fit_nets] nets of the $path_count worst setup paths at ss"
-    puts $report "(distinct endpoints), by least squares with values of 0 or more."
+    puts $report "(distinct endpoints), each value held within its physical range."
 } else {
     puts $report "Values of $check_rc, checked on the $path_count worst setup paths at ss."
 }
-puts $report "Routed values are per um of routed wire. Used values are those for the estimates."
+puts $report "New global route of the routed netlist, timed with the wire values of $route_values:"
+puts $report [format "%d nets routed anew, overflow %d, %s um" [dict get $fresh_route wired] \
+                  [dict get $fresh_route overflow] [dict get $fresh_route wire_length]]
 puts $report ""
-puts $report [format "%-6s %11s %11s %11s %11s %11s %11s %9s %9s" layer "C platform" "C routed" \
-                  "C used" "R platform" "R routed" "R used" "routed" "estimate"]
-puts $report [format "%-6s %11s %11s %11s %11s %11s %11s %9s %9s" "" pF/um pF/um pF/um \
-                  kohm/um kohm/um kohm/um um um]
+
+puts $report "Path nets with routed wire: routed length against the global routes as the estimate"
+puts $report "lays them, um, stored in the routed database and new"
+puts $report [format "%-6s %10s %10s %10s %8s" layer routed stored new "new/rt"]
+set routed_sum 0.0
+set stored_sum 0.0
+set fresh_sum 0.0
 foreach layer $fit_layers {
-    lassign [dict get $platform_values $layer] kind platform_capacitance platform_resistance
-    lassign [dict get $routed_fit $layer] kind routed_capacitance routed_resistance
-    lassign [dict get $fitted $layer] kind capacitance resistance
-    puts $report [format "%-6s %11.4e %11.4e %11.4e %11.4e %11.4e %11.4e %9.0f %9.0f" $layer \
-                      $platform_capacitance $routed_capacitance $capacitance \
-                      $platform_resistance $routed_resistance $resistance \
-                      [layer_length $routed_lengths $layer] [measure_value $estimated_total $layer]]
+    set routed_length [layer_length $routed_lengths $layer]
+    set stored_length [dict get $stored_agreement totals $layer]
+    set fresh_length [dict get $fresh_agreement totals $layer]
+    puts $report [format "%-6s %10.0f %10.0f %10.0f %8.2f" $layer $routed_length $stored_length \
+                      $fresh_length [expr {$fresh_length / $routed_length}]]
+    set routed_sum [expr {$routed_sum + $routed_length}]
+    set stored_sum [expr {$stored_sum + $stored_length}]
+    set fresh_sum [expr {$fresh_sum + $fresh_length}]
+}
+puts $report [format "%-6s %10.0f %10.0f %10.0f %8.2f" total $routed_sum $stored_sum $fresh_sum \
+                  [expr {$fresh_sum / $routed_sum}]]
+puts $report ""
+puts $report [format "%-44s %8s %8s" "per net" stored new]
+foreach {label key} {"length within 10% of routed" near "length within 25% of routed" fair} {
+    puts $report [format "%-44s %7.1f%% %7.1f%%" $label [expr {100 * [dict get $stored_agreement $key]}] \
+                      [expr {100 * [dict get $fresh_agreement $key]}]]
+}
+puts $report [format "%-44s %8.2f %8.2f" "median length over routed" [dict get $stored_agreement median] \
+                  [dict get $fresh_agreement median]]
+puts $report [format "%-44s %7.1f%% %7.1f%%" "routed wire on the same layer in the estimate" \
+                  [expr {100 * [dict get $stored_agreement same]}] [expr {100 * [dict get $fresh_agreement same]}]]
+puts $report ""
+
+puts $report "Capacitance, pF/um. The range runs from a min-width wire with no neighbour to one"
+puts $report "between two at the least spacing, in the slow rules."
+puts $report [format "%-6s %11s %11s %11s %11s %11s" layer low high platform routed used]
+foreach layer $fit_layers {
+    lassign [dict get $ranges $layer,1] low high
+    puts $report [format "%-6s %11.4e %11.4e %11.4e %11.4e %11.4e" $layer $low $high \
+                      [lindex [dict get $platform_values $layer] 1] [lindex [dict get $routed_fit $layer] 1] \
+                      [lindex [dict get $fitted $layer] 1]]
 }
 puts $report ""
-puts $report [format "%-6s %11s %11s %11s" via "R platform" "R routed" "R used"]
-puts $report [format "%-6s %11s %11s %11s" "" kohm kohm kohm]
+puts $report "Resistance of a min-width wire, kohm/um. The range runs from the lower of the LEF"
+puts $report "and the fast rules to the slow rules."
+puts $report [format "%-6s %11s %11s %11s %11s %11s %11s" layer LEF "fast rules" "slow rules" \
+                  platform routed used]
+foreach layer $fit_layers {
+    puts $report [format "%-6s %11.4e %11.4e %11.4e %11.4e %11.4e %11.4e" $layer \
+                      {*}[dict get $ranges $layer,kit] [lindex [dict get $platform_values $layer] 2] \
+                      [lindex [dict get $routed_fit $layer] 2] [lindex [dict get $fitted $layer] 2]]
+}
+puts $report ""
+puts $report "Via resistance, kohm. Each is held at the LEF's value for one cut."
+puts $report [format "%-6s %11s %11s %11s %11s" via LEF platform routed used]
 foreach via $fit_vias {
-    puts $report [format "%-6s %11.4e %11.4e %11.4e" $via [lindex [dict get $platform_values $via] 2] \
-                      [lindex [dict get $routed_fit $via] 2] [lindex [dict get $fitted $via] 2]]
+    puts $report [format "%-6s %11.4e %11.4e %11.4e %11.4e" $via [lindex [dict get $ranges $via,kit] 0] \
+                      [lindex [dict get $platform_values $via] 2] [lindex [dict get $routed_fit $via] 2] \
+                      [lindex [dict get $fitted $via] 2]]
 }
 puts $report ""
 if {$check_rc eq ""} {
@@ -865,17 +1224,16 @@ if {$check_rc eq ""} {
                       $h_capacitance $h_resistance]
     puts $report [format "%-40s %11.4e %11.4e" "placement wire along y, pF/um, kohm/um" \
                       $v_capacitance $v_resistance]
-    puts $report [format "%-40s %10.1f%%" "net C on routed lengths, rms residual" \
-                      [expr {100 * $routed_residual}]]
-    puts $report ""
 }
+puts $report [format "%-40s %10.1f%%" "net C on routed lengths, rms residual" [expr {100 * $routed_residual}]]
+puts $report ""
 puts $report "Data path delay on estimates against extraction, relative error"
 puts $report [format "%-34s %8s %8s %8s" estimate worst mean "over [expr {round(100 * $error_bound)}]%"]
-set rows [list "global route, platform" $before_summary]
+set rows [list "stored global route, platform" $stored_summary "new global route, platform" $before_summary]
 if {$check_rc eq ""} {
-    lappend rows "global route, scaled routed values" $scaled_summary
+    lappend rows "new global route, scaled routed" $scaled_summary
 }
-lappend rows "global route, used" $after_summary "placement, platform" $placed_before_summary \
+lappend rows "new global route, used" $after_summary "placement, platform" $placed_before_summary \
     "placement, used" $placed_after_summary
 foreach {label summary} $rows {
     puts $report [format "%-34s %7.2f%% %7.2f%% %8d" $label [expr {100 * [dict get $summary worst]}] \
@@ -884,16 +1242,20 @@ foreach {label summary} $rows {
 puts $report ""
 puts $report "Data arrival at the endpoint, clock latency included, for comparison only"
 puts $report [format "%-34s %8s %8s %8s" estimate worst mean "over [expr {round(100 * $error_bound)}]%"]
-foreach {label summary} [list "global route, platform" $before_arrival_summary \
-                             "global route, used" $after_arrival_summary] {
+foreach {label summary} [list "new global route, platform" $before_arrival_summary \
+                             "new global route, used" $after_arrival_summary] {
     puts $report [format "%-34s %7.2f%% %7.2f%% %8d" $label [expr {100 * [dict get $summary worst]}] \
                       [expr {100 * [dict get $summary mean]}] [dict get $summary over]]
 }
 puts $report ""
 puts $report [format "%-34s %8d" "path nets bare in the estimate" $bare]
+puts $report [format "%-34s %8d" "values outside their range" [llength $faults]]
+foreach fault $faults {
+    puts $report "  $fault"
+}
 puts $report [format "%-34s %8s" "result on global route" [expr {$passed ? "pass" : "fail"}]]
 puts $report ""
-puts $report "Twenty paths of largest error on global route with the values used, ns"
+puts $report "Twenty paths of largest error on the new global route with the values used, ns"
 puts $report [format "%9s %9s %9s %8s  %s" extracted platform used error endpoint]
 set order [lsort -real -decreasing -indices [lmap value $after {expr {abs($value)}}]]
 foreach index [lrange $order 0 19] {
@@ -907,15 +1269,21 @@ foreach index [lrange $order 0 19] {
 close $report
 
 puts [format "layer rc     global route error, platform worst %.2f%% mean %.2f%%, used worst %.2f%%\
-              mean %.2f%%: %s" [expr {100 * [dict get $before_summary worst]}] \
+              mean %.2f%%, %d values outside their range: %s" [expr {100 * [dict get $before_summary worst]}] \
           [expr {100 * [dict get $before_summary mean]}] [expr {100 * [dict get $after_summary worst]}] \
-          [expr {100 * [dict get $after_summary mean]}] [expr {$passed ? "pass" : "fail"}]]
+          [expr {100 * [dict get $after_summary mean]}] [llength $faults] [expr {$passed ? "pass" : "fail"}]]
 if {!$passed} {
     # The values stay at hand under a name that no stage reads
     if {$check_rc eq ""} {
         file rename -force $fit_dir/layer_rc.tcl $fit_dir/layer_rc.rejected.tcl
     }
-    puts "layer rc     data path error over [expr {round(100 * $error_bound)}]% on\
-          [dict get $after_summary over] paths, see $report_file"
+    foreach fault $faults {
+        puts "layer rc     $fault"
+    }
+    if {[dict get $after_summary over] > 0} {
+        puts "layer rc     data path error over [expr {round(100 * $error_bound)}]% on\
+              [dict get $after_summary over] paths"
+    }
+    puts "layer rc     see $report_file"
     exit 1
 }
