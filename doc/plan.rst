@@ -725,10 +725,98 @@ costs area: setup repair there added 6,693 buffers against 1,931 in run 14,
 13.4 Hand-off views
 -------------------
 
-``make handoff`` writes, from the routed database, the abstract LEF, the
-netlist without physical-only cells, SPEF and a timing model for each corner,
-the written-out functional SDC, and the GDS. Each timing model is written in
-a session that loads only its own corner, from the SDC without its input
-driving cell. The models carry no derate on their output arcs, the model
-writer drops exceptions given with ``-through`` or ``-to``, and the written
-SDC names internal reference pins of the clock tree.
+``make handoff`` writes into ``build/handoff`` the views of the routed block
+that a chip team needs to place it and time it, and checks them.
+``make views`` copies the abstract, the timing models and the hand-off
+constraints into ``views/``, where they are committed. Each of them says in
+its banner that it is generated and that ``make handoff`` is its generator,
+and sign-off's rebuilt check compares the committed copies with the ones just
+built. The following table lists the views.
+
+==============================  ===============================================
+file                            contents
+==============================  ===============================================
+``htt_tunnel.lef``              abstract, committed
+``htt_tunnel_MODE_CORNER.lib``  timing model of a mode and corner, committed
+``htt_tunnel_MODE.sdc``         interface constraints of a mode, committed
+``htt_tunnel.v``                netlist without physical-only cells
+``htt_tunnel_CORNER.spef``      parasitics, extracted with the kit's rules
+``htt_tunnel.gds``              layout
+==============================  ===============================================
+
+The abstract holds each signal pin on its edge and layer (the stream ports on
+the south edge in met2, all others on the west edge in met3) and blocks met1
+to met4 over the whole die. The supplies are pins on their full met5 straps,
+73 each for VPWR and VGND, and met5 is not blocked, so a top can join them
+anywhere along the straps. The writer's own abstract blocked met5 too and
+gave the supplies only the ends of their straps. A check of the written file
+fails on any other pin edge or layer, an open layer up to met4, a supply pin
+without a strap across the die, or a met5 obstruction.
+
+Each model is written in a session that loads only its own corner, from the
+mode's constraints without the input driving cell, which would otherwise be
+counted into every arc. The setup, hold and clock tree arcs carry the block's
+derates, because a check arc mixes late data with an early clock and cannot
+take them from the top. The clock-to-output arcs carry none, and the model
+states in its banner that its user applies 5% early and late on cell delays,
+which the hand-off constraints set, as sign-off sets them on every design.
+The resets are bounded at one core period from the pin, with clock latency
+left out. The writer counts the capture clock's latency into a reset's arc,
+which a top could not take out again, so the arcs of ``rst_n`` and
+``presetn`` come from the same layout timed with ideal clocks, each keeping
+its transition at the reset synchronizers. The open timer reads each model
+after it is written and must find nothing to warn of, since the router reads
+a table against a template of the wrong shape without a word.
+
+The block's own constraints count each port budget from the clock arrival at
+a register near the mean, which a hand-off file must not name. In the
+hand-off constraints, a virtual clock for each clock (``clk_outside`` and
+``pclk_outside``) stands for the registers outside, clocked at the mean
+arrival at the block's registers, with 5% early and late on it. The file
+holds that arrival for each corner and takes the corner of the views loaded.
+The following table gives it, from run 15, and it is the same in both modes.
+
+============  ==========  ===========
+corner        ``clk`` ns  ``pclk`` ns
+============  ==========  ===========
+ss_100C_1v60  4.903       1.292
+tt_025C_1v80  2.696       0.720
+ff_n40C_1v95  1.790       0.490
+============  ==========  ===========
+
+Budgets, drive cell (named without its library), loads, case analysis,
+exceptions, derates and the transition limit follow as the block's
+constraints give them. The model writer leaves out exceptions given with
+``-through`` or ``-to``. Here these are the bounds and hold exclusions
+between ``clk`` and ``pclk``, which stand in the hand-off constraints with
+the outside clocks added. At the ports they cover only the paths from
+``rst_n`` to ``pclk`` registers, which the reset bound covers as well.
+
+The resets keep their input delays on ``clk`` and ``pclk`` themselves, whose
+arrival at the port is zero, so their bound runs from the pin in every timer,
+as the block's constraints intend. The open timer, reading those constraints
+as sign-off does, counts the reference register's arrival into the bound as
+well. In run 15 it gave the resets 4.07 ns of slack at ss, at the test bypass
+input of a reset mux that case analysis cuts off, where the hand-off
+constraints give 9.56 ns at the synchronizers.
+
+Other inputs time as in that reading, within 1 ps at ss (run 15). Outputs come
+out 10% of the mean arrival tighter (0.49 ns at ss): the outside clock takes
+its early arrival when it captures a setup check and its late one for hold, as
+a top's registers will, while the reference register of the block's
+constraints gives its late arrival to every setup check and its early one to
+every hold check.
+
+The model check times, for each mode and corner, the routed block with its
+SPEF and each model in a wrapper, both with the hand-off constraints, and
+takes the worst setup and hold slack of the inputs and of the outputs of each
+port group: the six stream prefixes, ``apb_``, the scan ports and the resets.
+It fails where a model's slack differs from the block's by more than 0.05 ns,
+where only one of them has a path, or where a group has no path in either
+mode. The models' own error, from interpolating their tables, was at most
+0.021 ns in run 15. The faults that the check is there for are larger: a model
+written without derates reads every stream input group 0.098 to 0.112 ns
+optimistic at ff and 0.27 to 0.35 ns at ss, and constraints without the 5%
+derate read every output group 0.12 to 0.37 ns optimistic at ss. The tolerance
+of 0.05 ns lies between the two. ``scan_en`` and ``test_mode`` are held by
+case analysis in both modes and start no path.

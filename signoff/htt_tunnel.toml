@@ -85,3 +85,23 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# ------------------------------------------------------------------------------
+# Hand-off views, committed by make views and rebuilt by make handoff
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/htt_tunnel.lef"
+built     = "build/handoff/htt_tunnel.lef"
+
+[[rebuilt]]
+committed = "views/htt_tunnel_func_*.lib"
+built     = "build/handoff/htt_tunnel_func_*.lib"
+
+[[rebuilt]]
+committed = "views/htt_tunnel_shift_*.lib"
+built     = "build/handoff/htt_tunnel_shift_*.lib"
+
+[[rebuilt]]
+committed = "views/htt_tunnel_*.sdc"
+built     = "build/handoff/htt_tunnel_*.sdc"
