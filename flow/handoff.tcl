@@ -390,6 +390,12 @@ proc handoff_sdc {commands arrivals derates} {
             lappend body "foreach cell \[get_lib_cells -quiet */$cell\] { set_timing_derate $options \$cell }"
             continue
         }
+        # An exception that names pins inside the block covers paths between
+        # its own registers, which a top never times through the model.
+        if {[regexp {^set_(max_delay|min_delay|false_path|multicycle_path) } $command]
+            && [regexp {get_(pins|cells|nets)} $command]} {
+            continue
+        }
         if {[regexp {^set_(max_delay|min_delay|false_path|multicycle_path) } $command]} {
             regsub -all {\[get_clocks \{(\S+)\}\]} $command {[get_clocks {\1 \1_outside}]} command
         }
