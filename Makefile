@@ -110,6 +110,7 @@ synth: $(SYNTH_DIR)/done
 include flow/eco.mk
 include flow/handoff.mk
 include flow/integration.mk
+include flow/release.mk
 
 # ------------------------------------------------------------------------------
 # Equivalence
