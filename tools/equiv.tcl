@@ -199,10 +199,17 @@ if {$scan && [regexp {\msky130_fd_sc_hd__dl[xr][tb][np]_\d} $netlist_text]} {
                 set latch [dict get $frontier $net]
                 if {[regexp {__se?df} $reader_cell] && $pin eq "SCD"} {
                     continue
-                } elseif {[regexp {__(clk)?buf_\d} $reader_cell] && $pin eq "A"} {
-                    # A buffer whose output the netlist leaves open feeds nothing
-                    if {[dict exists $reader_connections X]} {
-                        dict set next [dict get $reader_connections X] $latch
+                } elseif {[regexp {__diode_\d} $reader_cell] && $pin eq "DIODE"} {
+                    # An antenna diode reads nothing
+                    continue
+                } elseif {[regexp {__(clk)?(buf|inv)_\d} $reader_cell] && $pin eq "A"} {
+                    # A buffer or inverter whose output the netlist leaves
+                    # open, such as a load that antenna repair adds, feeds
+                    # nothing
+                    foreach output {X Y} {
+                        if {[dict exists $reader_connections $output]} {
+                            dict set next [dict get $reader_connections $output] $latch
+                        }
                     }
                 } else {
                     dict set latches $latch [lreplace [dict get $latches $latch] 0 0 0]
