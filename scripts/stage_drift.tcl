@@ -169,9 +169,53 @@ foreach entry $margins {
     puts $channel [format "%-8s %10.3f %18s %18s" $stage $margin \
                        "$short_worst / $worst_total" "$short_all / $all_total"]
 }
+
+# Margins that the flow applies, against the drift that they must cover
+set settings [open flow/settings.tcl]
+set settings_text [read $settings]
+close $settings
+set pending_rows {}
+if {[file exists signoff/pending]} {
+    set pending [open signoff/pending]
+    foreach line [split [read $pending] \n] {
+        if {[regexp {^stage_margins\s+(.*)$} $line -> reason]} {
+            set pending_rows $reason
+        }
+    }
+    close $pending
+}
+set uncovered {}
+puts $channel ""
+puts $channel "Margins that the flow applies (flow/settings.tcl) against the largest drift"
+puts $channel ""
+puts $channel [format "%-8s %10s %10s %8s" stage "applied" "drift" covered]
+foreach entry $margins {
+    lassign $entry stage drift
+    if {![regexp "\nset ${stage}_setup_margin\\s+(\\S+)" $settings_text -> applied]} {
+        close $channel
+        fail "flow/settings.tcl sets no ${stage}_setup_margin"
+    }
+    set covered [expr {$drift <= $applied ? "yes" : "no"}]
+    if {$covered eq "no"} {
+        lappend uncovered [format "%s %.3f ns against %.3f ns" $stage $drift $applied]
+    }
+    puts $channel [format "%-8s %10.3f %10.3f %8s" $stage $applied $drift $covered]
+}
 close $channel
 file rename -force $report.new $report
 
 set channel [open $report]
 puts -nonewline [read $channel]
 close $channel
+
+if {[llength $uncovered] > 0} {
+    if {$pending_rows ne ""} {
+        puts "PENDING  stage_margins  [join $uncovered {, }] \[open: $pending_rows\]"
+    } else {
+        puts "FAIL  drift beyond the applied margin: [join $uncovered {, }]"
+        exit 1
+    }
+} elseif {$pending_rows ne ""} {
+    puts "FAIL  nothing fails under the row stage_margins in signoff/pending: remove the row"
+    exit 1
+}
