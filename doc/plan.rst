@@ -726,8 +726,11 @@ detailed route           0.016        0.049        0.031        0.049
 
 Run 16's drift exceeded run 14's margins at global route and after detailed
 routing, where its cause was not traced endpoint by endpoint. The margins are
-therefore the larger of the two runs' drifts, and the release run measures
-them again (runs table). At placement the margin
+therefore the larger of the two runs' drifts. The release run (run 22)
+measured them again: the clock-tree, global-route and detailed-route margins
+covered its drift (1.168, 1.195 and 0.028 ns), and the placement margin fell
+0.078 ns short (2.312 ns). ``make stage_slack`` compares the applied margins
+with the drift and fails on a miss that the pending list does not give. At placement the margin
 costs area: setup repair there added 6,693 buffers against 1,931 in run 14,
 5% more placed cells, and fewer hold cells later (runs 15 and 16).
 

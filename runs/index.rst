@@ -37,6 +37,7 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 18   23   global route  -1.813  -46.2    -0.229   234,553   n/a  96,155        60.3% / n/a    1.596   as 17, shares 1, 0.8, 0.5, band 0.7
 19   23   ECO           +0.518  0.0      +0.150   n/a       0    n/a           n/a            1.456   ECO stage on run 14's routed design, tight targets
 20   23   layer RC      n/a     n/a      n/a      n/a       n/a  n/a           n/a            1.456   third layer RC fit on a fresh global route of run 14: 5.26% worst
+22   23   sign-off      +0.700  0.0      +0.098   980       0    86,159        45.2% / 48.0%  1.456   release 1.0, make signoff from a fresh clone of 3828053
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and
