@@ -10,14 +10,14 @@ Abergele-HTT tunnel core: integration
 Abergele-HTT (``htt_tunnel``) is delivered to the cluster-node I/O chip as a
 hard block on sky130hd. It is a rectangle of 2,912 x 2,000 um with its six
 stream ports on the south edge, APB, clocks, resets and scan on the west edge,
-and its own power grid, which the chip feeds at the west and east ends of the
-block's met5 straps. It runs ``clk`` at 100 MHz and ``pclk`` at 40 MHz. What
-the block does at its ports is given in *Abergele-HTT tunnel core: interface*.
+and its own power grid, which the chip feeds through the block's met5 straps.
+It runs ``clk`` at 100 MHz and ``pclk`` at 40 MHz. What the block does at its
+ports is given in *Abergele-HTT tunnel core: interface*.
 
-Every figure below comes from run 14 (commit 0102e78), its sign-off run and
-its hand-off views, unless the text names another source. The clock figures of
-section 3.2 were measured by ``make port_clock`` on run 14's routed layout and
-sign-off parasitics.
+Every figure below comes from run 22 (commit 3828053), the release build, with
+its sign-off run and its hand-off views, unless the text names another source.
+The clock figures of section 3 were measured by ``make port_clock`` on run
+22's routed layout and sign-off parasitics.
 
 1. Outline and pins
 ===================
@@ -41,8 +41,8 @@ edge and from the south on the west edge. A south group therefore runs
 ``credit[0]`` to ``credit[2]``, ``ctl``, ``data[0]`` to ``data[127]`` and
 ``valid``.
 
-The following table gives each group's place, from the abstract of run 14
-(commit 0102e78). Positions are pin centres in um, x on the south edge and y
+The following table gives each group's place, from the abstract of run 22
+(commit 3828053). Positions are pin centres in um, x on the south edge and y
 on the west edge.
 
 =====  =============  =====  =====  =====  ==========  ==========
@@ -79,25 +79,28 @@ from the south.
 The block has one supply, ``VPWR`` at 1.8 V, and one ground, ``VGND``. Its grid
 is met1 rails, met4 vertical straps of 1.6 um every 27.14 um and met5
 horizontal straps of 1.6 um every 27.2 um for each net. The met5 straps run
-the full width of the block, over the SRAMs, and are its only supply pins.
-Each strap end carries two overlapping pin shapes, 4.0 and 1.6 um long and
+the full width of the block, over the SRAMs, and are its only supply pins. In
+the abstract each strap is one pin shape along its whole length. In the layout
+each strap end carries two overlapping pin shapes, 4.0 and 1.6 um long and
 1.6 um tall, flush with the west or east die edge.
 
-The following table gives the met5 straps of run 14 (commit 0102e78). Centres
-are in um from the south edge.
+The following table gives the met5 straps of run 22 (commit 3828053), from its
+abstract, with the pin shapes of the layout that sign-off fed. Centres are in
+um from the south edge.
 
-========  ======  ==============  =============  ===========  ==========
-net       straps  first centre y  last centre y  pitch (um)   pin shapes
-========  ======  ==============  =============  ===========  ==========
-``VGND``  73      19.04           1,977.44       27.2         292
-``VPWR``  73      32.64           1,991.04       27.2         292
-========  ======  ==============  =============  ===========  ==========
+========  ======  ==============  =============  ==========  ===============  =============
+net       straps  first centre y  last centre y  pitch (um)  abstract shapes  layout shapes
+========  ======  ==============  =============  ==========  ===============  =============
+``VGND``  73      19.04           1,977.44       27.2        73               292
+``VPWR``  73      32.64           1,991.04       27.2        73               292
+========  ======  ==============  =============  ==========  ===============  =============
 
-The chip's met5 straps join the block's at its west and east edges, on the
-same centres and at the same width, so that each of them continues across the
-block. The block must be fed at both ends of every strap, because its own drop
-was measured with both ends supplied. A join on fewer straps or at one edge
-only raises the drop inside the block above the figures of section 2.2.
+The chip's met5 straps join the block's on the same centres and at the same
+width, so that each of them continues across the block. The abstract lets the
+chip join a strap anywhere along its length, but every strap must be fed at
+least at both its west and east ends, because the block's own drop was
+measured with both ends supplied. A join on fewer straps or at one edge only
+raises the drop inside the block above the figures of section 2.2.
 
 2.2 IR drop
 -----------
@@ -107,24 +110,25 @@ The specification limits the static drop on each supply net to 3% (54 mV at
 hierarchy that limit is divided between the levels, because the drop in the
 chip's grid up to the block's pins and the drop inside the block add. The
 block's share is what sign-off measured with ideal supplies on all 292 pin
-shapes of each net. The rest is left to the chip's grid, measured at the
-block's met5 pins and under the block's current.
+shapes of each net at the strap ends. The rest is left to the chip's grid,
+measured at the block's met5 pins and under the block's current.
 
-The following table gives the shares, from sign-off of run 14 (commit
-0102e78), at 281.71 mW, which sign-off estimates from the testbench workload's
-activity (about 157 mA).
+The following table gives the shares, from sign-off of run 22 (commit
+3828053), at 279.59 mW, which sign-off estimates from the testbench workload's
+activity (about 155 mA).
 
 ========  =======  ==============  ====================
 net       limit    block           left to the chip
 ========  =======  ==============  ====================
-``VPWR``  54.0 mV  9.83 mV, 0.55%  44.2 mV, 2.45%
-``VGND``  54.0 mV  9.62 mV, 0.53%  44.4 mV, 2.47%
+``VPWR``  54.0 mV  9.64 mV, 0.54%  44.4 mV, 2.46%
+``VGND``  54.0 mV  9.51 mV, 0.53%  44.5 mV, 2.47%
 ========  =======  ==============  ====================
 
-The worst ``VPWR`` point lies at the middle of the south edge (x 1,348.7 um,
-y 13.6 um), where the distance to both fed edges is greatest. The SRAMs have
-typical views only, so their share of the power, 179.77 mW in that estimate,
-is an estimate too.
+The worst points lie in the mixed column of SRAMs, far from both fed edges.
+For ``VPWR`` it is at ``u_buf_b.u_sram_3`` (x 1,170.9 um, y 1,248.4 um), and
+for ``VGND`` at ``u_buf_br.u_sram_3`` (x 1,069.3 um, y 775.0 um). The SRAMs
+have typical views only, so their share of the power, 179.77 mW in that
+estimate, is an estimate too.
 
 3. Clocks
 =========
@@ -134,10 +138,10 @@ is an estimate too.
 
 ``clk`` (10 ns) and ``pclk`` (25 ns) enter on the west edge (section 1.2) and
 are asynchronous to each other. Each drives its own tree, built from the kit's
-clock cells with a ``clkbuf_16`` at the root, placed beside the pin. The clock
-pins load the chip's trees with that buffer's input and a short wire, 9.4 fF
-on ``clk`` and 10.0 to 10.2 fF on ``pclk`` in the timing models of run 14
-(commit 0102e78). The SRAMs' clock pins are sinks of the ``clk`` tree. Every
+clock cells with a ``clkbuf_16`` at the root. The clock pins load the chip's
+trees with that buffer's input and the wire to it, 35.2 to 42.7 fF on ``clk``
+and 9.8 to 10.1 fF on ``pclk`` from ff to ss, in the timing models of run 22
+(commit 3828053). The SRAMs' clock pins are sinks of the ``clk`` tree. Every
 crossing between the clocks lands in a synchronizer or the APB handshake
 inside the block, so the chip need not relate the two clocks.
 
@@ -146,14 +150,14 @@ registers, not from the clock pin. The chip's registers that face the block
 must therefore be clocked at the block's mean arrival. Any difference between
 the two comes out of the setup budget in one direction and out of the hold
 margin in the other. The following table gives that mean by corner, from
-``make port_clock`` on run 14's routed layout and sign-off parasitics (commit
-0102e78). Sign-off of run 14 gives the same values.
+``make port_clock`` on run 22's routed layout and sign-off parasitics (commit
+3828053). Sign-off of run 22 gives the same values.
 
 ========  ============  ============  ============
 clock     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ============  ============  ============
-``clk``   5.030 ns      2.804 ns      1.861 ns
-``pclk``  1.311 ns      0.736 ns      0.500 ns
+``clk``   5.058 ns      2.802 ns      1.854 ns
+``pclk``  0.885 ns      0.511 ns      0.354 ns
 ========  ============  ============  ============
 
 3.2 Port registers
@@ -168,39 +172,44 @@ block's mean arrival. Each register's arrival is taken midway between early
 and late, so the 5% derates of the constraints are not in the figures. The
 link and bridge groups reach ``clk`` registers only, and the APB group
 reaches ``pclk`` registers only. Sign-off holds every port register within
-0.5 ns of the mean for ``clk`` and 0.75 ns for ``pclk``.
+0.5 ns of the mean for ``clk`` and 0.75 ns for ``pclk`` in the ``func`` mode,
+and within 1.2 ns in the ``shift`` mode. Sign-off of run 22 found at most
+0.177 ns for ``clk`` and 0.008 ns for ``pclk`` in the ``func`` mode, and
+0.381 ns in the ``shift`` mode, whose ``clk`` port registers include those of
+the scan ports.
 
 The following table gives the figures of the ``make port_clock`` run on run
-14's layout (commit 0102e78), in ns, from ``build/port_clock/CORNER.csv``.
+22's layout (commit 3828053), in ns, from ``build/port_clock/CORNER.csv``.
 
 ============  ===========  ========  =========  =====  =====  =====  ======
 corner        group        clock     registers  min    max    skew   offset
 ============  ===========  ========  =========  =====  =====  =====  ======
-ss_100C_1v60  ``a_rx_``    ``clk``   133        4.908  5.137  0.229  0.122
-ss_100C_1v60  ``a_tx_``    ``clk``   133        4.804  5.079  0.275  0.226
-ss_100C_1v60  ``b_rx_``    ``clk``   133        4.913  5.140  0.227  0.117
-ss_100C_1v60  ``b_tx_``    ``clk``   133        4.803  5.149  0.346  0.226
-ss_100C_1v60  ``br_in_``   ``clk``   133        4.804  5.032  0.228  0.225
-ss_100C_1v60  ``br_out_``  ``clk``   133        4.918  5.146  0.228  0.116
-ss_100C_1v60  ``apb_``     ``pclk``  77         1.303  1.319  0.016  0.008
-tt_025C_1v80  ``a_rx_``    ``clk``   133        2.753  2.862  0.109  0.058
-tt_025C_1v80  ``a_tx_``    ``clk``   133        2.666  2.812  0.146  0.138
-tt_025C_1v80  ``b_rx_``    ``clk``   133        2.751  2.859  0.108  0.055
-tt_025C_1v80  ``b_tx_``    ``clk``   133        2.666  2.856  0.189  0.138
-tt_025C_1v80  ``br_in_``   ``clk``   133        2.665  2.794  0.129  0.139
-tt_025C_1v80  ``br_out_``  ``clk``   133        2.735  2.836  0.102  0.070
-tt_025C_1v80  ``apb_``     ``pclk``  77         0.732  0.741  0.009  0.005
-ff_n40C_1v95  ``a_rx_``    ``clk``   133        1.821  1.889  0.068  0.040
-ff_n40C_1v95  ``a_tx_``    ``clk``   133        1.765  1.862  0.097  0.096
-ff_n40C_1v95  ``b_rx_``    ``clk``   133        1.825  1.890  0.065  0.036
-ff_n40C_1v95  ``b_tx_``    ``clk``   133        1.765  1.883  0.118  0.096
-ff_n40C_1v95  ``br_in_``   ``clk``   133        1.765  1.852  0.088  0.097
-ff_n40C_1v95  ``br_out_``  ``clk``   133        1.818  1.872  0.054  0.044
-ff_n40C_1v95  ``apb_``     ``pclk``  77         0.498  0.503  0.005  0.003
+ss_100C_1v60  ``a_rx_``    ``clk``   133        4.981  5.083  0.101  0.077
+ss_100C_1v60  ``a_tx_``    ``clk``   133        4.969  5.235  0.266  0.177
+ss_100C_1v60  ``b_rx_``    ``clk``   133        4.956  5.101  0.145  0.102
+ss_100C_1v60  ``b_tx_``    ``clk``   133        4.964  5.231  0.266  0.173
+ss_100C_1v60  ``br_in_``   ``clk``   133        4.963  5.235  0.272  0.177
+ss_100C_1v60  ``br_out_``  ``clk``   133        4.942  5.234  0.291  0.176
+ss_100C_1v60  ``apb_``     ``pclk``  77         0.881  0.893  0.012  0.008
+tt_025C_1v80  ``a_rx_``    ``clk``   133        2.749  2.804  0.055  0.053
+tt_025C_1v80  ``a_tx_``    ``clk``   133        2.756  2.902  0.146  0.100
+tt_025C_1v80  ``b_rx_``    ``clk``   133        2.755  2.822  0.066  0.046
+tt_025C_1v80  ``b_tx_``    ``clk``   133        2.756  2.900  0.144  0.098
+tt_025C_1v80  ``br_in_``   ``clk``   133        2.763  2.902  0.139  0.100
+tt_025C_1v80  ``br_out_``  ``clk``   133        2.749  2.902  0.153  0.100
+tt_025C_1v80  ``apb_``     ``pclk``  77         0.509  0.514  0.004  0.003
+ff_n40C_1v95  ``a_rx_``    ``clk``   133        1.812  1.855  0.044  0.042
+ff_n40C_1v95  ``a_tx_``    ``clk``   133        1.812  1.916  0.103  0.062
+ff_n40C_1v95  ``b_rx_``    ``clk``   133        1.826  1.865  0.040  0.028
+ff_n40C_1v95  ``b_tx_``    ``clk``   133        1.833  1.916  0.082  0.062
+ff_n40C_1v95  ``br_in_``   ``clk``   133        1.831  1.914  0.083  0.060
+ff_n40C_1v95  ``br_out_``  ``clk``   133        1.819  1.909  0.091  0.056
+ff_n40C_1v95  ``apb_``     ``pclk``  77         0.353  0.356  0.003  0.002
 ============  ===========  ========  =========  =====  =====  =====  ======
 
-At ss every port register lies within 0.23 ns of the mean, and the largest
-offsets are early arrivals in the transmit groups. A group's registers count
+At ss every port register lies within 0.18 ns of the mean, and the largest
+offsets, 0.17 to 0.18 ns, are late arrivals in ``a_tx_``, ``b_tx_`` and both
+bridge groups. A group's registers count
 its input and output ports together, so the receive groups include the
 registers that drive their credit outputs and the transmit groups those that
 take their credit inputs.
@@ -234,14 +243,16 @@ In the ``func`` mode the periods are 10 ns for ``clk`` and 25 ns for
 ``pclk``, with a setup uncertainty of 0.30 and 0.75 ns, and in the ``shift``
 mode both are 40 ns with 1.20 ns. Hold uncertainty is 50 ps in both modes.
 Setup and hold at the ports are timed with 5% derates on cells and nets, and
-10% on the SRAMs. Sign-off of run 14 (commit 0102e78) met every path with
-+0.403 ns of setup slack at ss and +0.103 ns of hold slack at ff in the
-``func`` mode, and +6.673 ns of setup slack in the ``shift`` mode.
+10% on the SRAMs. Sign-off of run 22 (commit 3828053) met every path with
++0.700 ns of setup slack at ss and +0.098 ns of hold slack at ff in the
+``func`` mode, and +11.034 ns of setup slack in the ``shift`` mode.
 
-``rst_n`` and ``presetn`` have no budget. Each is timed from the mean arrival
-of its clock with no outside delay, bounded by 10 ns to every register
-without clock latency, and has no hold check, because it is asserted at any
-time and released through a synchronizer inside the block.
+``rst_n`` and ``presetn`` have no budget. Each is bounded by 10 ns to every
+register, with no clock latency counted at the register, and has no hold
+check, because it is asserted at any time and released through a synchronizer
+inside the block. The bound runs from the pin in the hand-off views, while
+sign-off's reading of the block's constraints starts it at the clock arrival
+of a register near the mean (section 6.6).
 
 5. Resets, scan and test mode
 =============================
@@ -275,9 +286,10 @@ both high, holds ``rst_n`` and ``presetn`` high, and runs ``clk`` and
 ``pclk`` in phase at 25 MHz (40 ns). Each chain shifts from ``scan_in[k]`` to
 ``scan_out[k]`` on the rising clock edge. The macros are not scanned.
 
-The following table gives the chains of run 14 (commit 0102e78), as placement
-stitched them. A lockup latch adds no cycle, so each chain's shift length is
-its count of flops.
+The following table gives the chains of run 22 (commit 3828053), as placement
+stitched them, from the placed design's check and the scan shift simulation.
+A lockup latch adds no cycle, so each chain's shift length is its count of
+flops.
 
 =======  ===============================  =====  ======  ==========================
 chains   ports                            flops  lockup  clocks
@@ -288,9 +300,11 @@ chains   ports                            flops  lockup  clocks
 
 The 16 chains hold all 27,071 flops of the block. Chain 0 passes from
 ``clk`` flops to ``pclk`` flops and back through its two lockup latches. The
-SRAMs stay selected during shift, so they see reads and writes while the
-chains shift. The scan ports are timed against ``clk`` with 10 ns outside the
-block in both modes (section 4).
+SRAM wrappers deselect both ports of every macro while ``scan_en`` is high, so
+the macros neither read nor write while the chains shift. The scan shift
+simulation of run 22 found ``csb0`` and ``csb1`` of all 12 macros high at each
+of their 6,896 clock edges. The scan ports are timed against ``clk`` with
+10 ns outside the block in both modes (section 4).
 
 6. Timing views
 ===============
@@ -299,78 +313,173 @@ block in both modes (section 4).
 ---------
 
 ``make handoff`` writes the views of the routed design into
-``build/handoff/``. The following table lists them for run 14 (commit
-0102e78).
+``build/handoff/`` and checks them. ``make views`` copies the abstract, the
+six timing models and the two hand-off SDCs into ``views/``, where they are
+committed, and sign-off checks the committed copies against those just built.
+The copies in ``views/`` are those of run 22 (commit 3828053). The following
+table lists the views.
 
-====================================  ===================================================
-file                                  content
-====================================  ===================================================
-``htt_tunnel.lef``                    abstract with the outline, pins and blockages
-``htt_tunnel.v``                      routed netlist without taps, fill and decap
-``htt_tunnel_CORNER.spef``            parasitics extracted with the kit's rules of the
-                                      corner (max at ss, nominal at tt, min at ff)
-``htt_tunnel_CORNER.lib``             timing model of the ``func`` mode at the corner,
-                                      library ``htt_tunnel_CORNER``, cell ``htt_tunnel``
-``htt_tunnel.sdc``                    the ``func`` constraints as written from the routed
-                                      design, with propagated clocks
-``sdc/func.sdc``, ``sdc/common.sdc``  the ``func`` constraints without their input
-                                      driving cell, which the models were written from
-``htt_tunnel.gds``                    layout with the cells and SRAMs
-====================================  ===================================================
+==============================  =====================================================
+file                            content
+==============================  =====================================================
+``htt_tunnel.lef``              abstract with the outline, pins and blockages, in
+                                ``views/``
+``htt_tunnel_MODE_CORNER.lib``  timing model of a mode at a corner, library
+                                ``htt_tunnel_MODE_CORNER``, cell ``htt_tunnel``, in
+                                ``views/``
+``htt_tunnel_MODE.sdc``         hand-off constraints of a mode, in ``views/``
+``htt_tunnel.v``                routed netlist without taps, fill and decap
+``htt_tunnel_CORNER.spef``      parasitics extracted with the kit's rules of the
+                                corner (max at ss, nominal at tt, min at ff)
+``htt_tunnel.gds``              layout with the cells and SRAMs
+==============================  =====================================================
 
-CORNER is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``. Each model
-is written in a session that loads only its own corner, from that corner's
-SPEF, and leaves each input's slew to the chip. It carries the ``clk`` and
-``pclk`` insertion delay over all of the block's registers as clock tree path
-arcs. On run 14 (commit 0102e78) the slow model gives ``a_tx_data[0]`` a clock
-to output delay of 6.54 ns and the fast model 2.27 ns.
+MODE is ``func`` or ``shift``, and CORNER is ``ss_100C_1v60``,
+``tt_025C_1v80`` or ``ff_n40C_1v95``. The abstract check passed on run 22's
+abstract, with 917 signal pins and 2 supply pins. It fails on a pin off its
+edge or layer, a layer up to met4 left open, a supply pin without a strap
+across the die, or a met5 obstruction.
 
-6.2 Use by mode and corner
+6.2 Timing models
+-----------------
+
+There is one model for each mode and corner. Each is written in a session
+that loads only its own corner, from that corner's SPEF and the mode's
+constraints without their input driving cell, so each input's slew is left to
+the chip. The setup, hold and clock tree arcs carry the block's derates (5% on
+cells and nets, 10% on the SRAMs), because a check arc mixes late data with an
+early clock and cannot take them from the chip. The clock tree path arcs give
+the ``clk`` and ``pclk`` insertion delay over all of the block's registers.
+
+The clock-to-output arcs carry no derate. Each model states in its banner
+that its user applies 5% early and late on cell delays to them, which the
+hand-off SDC of its mode sets. The arcs of ``rst_n`` and ``presetn`` count no
+clock latency, for the bound of 10 ns from the pin that the SDC gives them.
+On run 22 (commit 3828053) the slow ``func`` model gives ``a_tx_data[0]`` a
+clock-to-output delay of 6.56 ns and the fast one 2.25 ns, for an ideal clock
+edge and the least load of their tables.
+
+6.3 Hand-off constraints
+------------------------
+
+``htt_tunnel_func.sdc`` and ``htt_tunnel_shift.sdc`` hold the clocks, port
+budgets, drive cell, loads, case analysis, exceptions, derates and transition
+limit of the block's constraints for their mode (section 4), and name no pin
+inside the block. A virtual clock for each clock, ``clk_outside`` and
+``pclk_outside``, stands for the chip's registers that face the block, and
+every port budget counts from it. It is clocked at the block's mean clock
+arrival, with 5% early and late on that arrival. The SDC holds the arrival for
+each corner and takes the corner of the views loaded, and it stops unless
+exactly one corner is loaded. It also sets the 5% early and late derate that
+the models' clock-to-output arcs need, and 10% on the SRAMs.
+
+The following table gives the arrivals, which are the same in both SDCs of
+run 22 (commit 3828053).
+
+============  ===================  ====================
+corner        ``clk_outside`` ns   ``pclk_outside`` ns
+============  ===================  ====================
+ss_100C_1v60  4.898                0.883
+tt_025C_1v80  2.668                0.507
+ff_n40C_1v95  1.764                0.351
+============  ===================  ====================
+
+These are measured in the hand-off session on the hand-off SPEFs, and lie up
+to 0.160 ns (``clk`` at ss) below the means of section 3.1. The resets keep
+their input delays on ``clk`` and ``pclk`` themselves, whose arrival at the
+port is zero, so their bound runs from the pin. The bounds and hold
+exclusions between ``clk`` and ``pclk`` stand in the ``func`` SDC with the
+outside clocks added.
+
+6.4 Use by mode and corner
 --------------------------
 
-Setup is signed off at ss and hold at ss and ff. The following table gives
-the views to time the block with, as a model or as a flat netlist.
+Setup is signed off at ss and hold at ss and ff. The following table gives the
+views to time the block with.
 
-=========  ============  =================================  ===================================
-mode       corner        model                              flat netlist
-=========  ============  =================================  ===================================
-``func``   ss_100C_1v60  ``htt_tunnel_ss_100C_1v60.lib``    ``htt_tunnel.v``,
-                                                            ``htt_tunnel_ss_100C_1v60.spef``,
-                                                            ``htt_tunnel.sdc``
-``func``   tt_025C_1v80  ``htt_tunnel_tt_025C_1v80.lib``    as above, with the tt SPEF
-``func``   ff_n40C_1v95  ``htt_tunnel_ff_n40C_1v95.lib``    as above, with the ff SPEF
-``shift``  every corner  none                               ``htt_tunnel.v``, the corner's
-                                                            SPEF, the shift constraints
-=========  ============  =================================  ===================================
+=========  ============  =======================================  =========================
+mode       corner        model                                    constraints
+=========  ============  =======================================  =========================
+``func``   ss_100C_1v60  ``htt_tunnel_func_ss_100C_1v60.lib``     ``htt_tunnel_func.sdc``
+``func``   tt_025C_1v80  ``htt_tunnel_func_tt_025C_1v80.lib``     ``htt_tunnel_func.sdc``
+``func``   ff_n40C_1v95  ``htt_tunnel_func_ff_n40C_1v95.lib``     ``htt_tunnel_func.sdc``
+``shift``  ss_100C_1v60  ``htt_tunnel_shift_ss_100C_1v60.lib``    ``htt_tunnel_shift.sdc``
+``shift``  tt_025C_1v80  ``htt_tunnel_shift_tt_025C_1v80.lib``    ``htt_tunnel_shift.sdc``
+``shift``  ff_n40C_1v95  ``htt_tunnel_shift_ff_n40C_1v95.lib``    ``htt_tunnel_shift.sdc``
+=========  ============  =======================================  =========================
 
-A model stands in for the block in the chip's own constraints, with the
-chip's clocks on ``clk`` and ``pclk``. No model is written for the ``shift``
-mode, so test timing at the chip takes the flat netlist with
-``constraints/shift.sdc``. The block's constraints source sign-off's SDC
-procedures for their port budgets, which a flat analysis must also find.
+In the chip's own timing a model stands in for the block, with the chip's
+clocks on ``clk`` and ``pclk`` and the 5% derate on the model's
+clock-to-output arcs. The mode's hand-off SDC times a model, or
+``htt_tunnel.v`` with the corner's SPEF, alone against the budgets of section
+4, as the model check does.
 
-6.3 Known limits
+6.5 Model check
+---------------
+
+For each mode and corner, ``make handoff`` times the routed block with its
+SPEF and each model in a wrapper, both with the hand-off SDC of the mode. It
+compares the worst setup and hold slack of the inputs and of the outputs of
+each port group: the six stream prefixes, ``apb_``, the scan ports and the
+resets. It fails where a model's slack differs from the block's by more than
+0.05 ns, where only one of them has a path, or where a group has no path in
+either mode. On run 22 (commit 3828053) it passed on all 204 rows, 183 of
+them with a path in both and the rest with a path in neither, such as the
+scan ports in the ``func`` mode.
+
+The following table gives the largest difference between model and block by
+mode and corner, in ns.
+
+============  ========  =========
+corner        ``func``  ``shift``
+============  ========  =========
+ss_100C_1v60  0.0113    0.0113
+tt_025C_1v80  0.0055    0.0055
+ff_n40C_1v95  0.0049    0.0049
+============  ========  =========
+
+The largest is on the setup of the ``b_rx_`` inputs at ss in both modes, where
+the model reads 2.2407 ns against the block's 2.2520 ns in the ``func`` mode,
+so the model is the tighter. The resets read 9.5355 ns in the model against
+9.5360 ns in the block at ss.
+
+6.6 Known limits
 ----------------
 
-The models carry no derate on their output arcs, and the model writer drops
-exceptions given with ``-through`` or ``-to``. The written SDC names internal
-clock pins as the reference of its port delays, so it applies to the flat
-netlist alone. The SRAMs have typical views only, so paths through them are
-estimates at every corner.
+Outputs read tighter with the hand-off SDC than in sign-off's reading of the
+block's constraints, by 10% of the mean arrival, which is 0.49 ns at ss. The
+outside clock takes its early arrival when it captures a setup check, as the
+chip's registers will, while the register that the block's constraints refer
+to lends its late arrival to every setup check. Run 21 measured this on run
+14's layout (``a_rx_`` output setup 3.0091 ns against 3.4995 ns), with the
+inputs agreeing within 1 ps.
+
+The resets are bounded from the pin. The 10 ns cover the block alone, and the
+chip times its own reset path up to the pin. Sign-off's timer, reading the
+block's constraints, starts the same bound at the clock arrival of the
+register that they refer to, so it reports the resets with less slack than
+the hand-off views do.
+
+The model writer leaves out exceptions given with ``-through`` or ``-to``. At
+the ports these cover only the paths from ``rst_n`` to ``pclk`` registers,
+which the reset bound covers as well. The SRAMs have typical views only, so
+paths through them are estimates at every corner. The model check does not
+time the models' minimum period and pulse width arcs.
 
 7. Keep-outs
 ============
 
-The abstract blocks every layer from nwell to met5 over the whole outline.
-The chip routes no signal over the block on met1 to met4, and puts no power
-of its own on met4 or met5 over it, because the block's grid holds both
-layers. The chip reaches the block only at its pins, and its met5 straps only
-at their ends (section 2.1).
+The abstract blocks every layer from nwell to met4 over the whole outline and
+leaves met5 open, where the supply pins lie along the straps. The chip routes
+no signal over the block on met1 to met4 and puts no power of its own on met4
+over it, because the block's grid holds that layer. Over the block, the
+chip's met5 only joins the block's straps (section 2.1). The chip reaches the
+block only at its pins.
 
 Inside the block, the 12 SRAMs stand in three rows across the north, in four
 columns, each with a 10 um halo in which no cell is placed. The following
-table gives their columns and rows in run 14 (commit 0102e78), macro edges in
-um.
+table gives their columns and rows in run 22 (commit 3828053), which are
+those of run 14, with macro edges in um.
 
 =========================  ====================  =================  ======
 column, from the west      x                     channel to the     macros
@@ -383,8 +492,10 @@ B's buffer                 2,173.50 to 2,856.60                     3
 =========================  ====================  =================  ======
 
 The rows span y 557.16 to 973.70, 1,040.16 to 1,456.70 and 1,523.16 to
-1,939.70 um, with channels of 66.46 um between them. Every channel is at least
-40 um wide and holds placement rows for the registers beside the macros. All
-other logic lies in the south band below the south row, behind the stream
-ports. The bridge's macros are 397.5 um tall against 416.54 um for the others,
-and share the top edge of their row.
+1,939.70 um, with channels of 66.46 um between them. The channels hold
+placement rows for the registers beside the macros. The placed design's check
+of run 22 found rows at least 40 um deep beyond the halo on every face of
+every macro (least 40.02 um) and no cell within a halo. All other logic lies
+in the south band below the south row, behind the stream ports. The bridge's
+macros are 397.5 um tall against 416.54 um for the others, and share the top
+edge of their row.

@@ -786,7 +786,7 @@ hand-off constraints, a virtual clock for each clock (``clk_outside`` and
 ``pclk_outside``) stands for the registers outside, clocked at the mean
 arrival at the block's registers, with 5% early and late on it. The file
 holds that arrival for each corner and takes the corner of the views loaded.
-The following table gives it, from run 15, and it is the same in both modes.
+The following table gives it, from run 21, and it is the same in both modes.
 
 ============  ==========  ===========
 corner        ``clk`` ns  ``pclk`` ns
@@ -808,11 +808,11 @@ The resets keep their input delays on ``clk`` and ``pclk`` themselves, whose
 arrival at the port is zero, so their bound runs from the pin in every timer,
 as the block's constraints intend. The open timer, reading those constraints
 as sign-off does, counts the reference register's arrival into the bound as
-well. In run 15 it gave the resets 4.07 ns of slack at ss, at the test bypass
+well. In run 21 it gave the resets 4.07 ns of slack at ss, at the test bypass
 input of a reset mux that case analysis cuts off, where the hand-off
 constraints give 9.56 ns at the synchronizers.
 
-Other inputs time as in that reading, within 1 ps at ss (run 15). Outputs come
+Other inputs time as in that reading, within 1 ps at ss (run 21). Outputs come
 out 10% of the mean arrival tighter (0.49 ns at ss): the outside clock takes
 its early arrival when it captures a setup check and its late one for hold, as
 a top's registers will, while the reference register of the block's
@@ -826,7 +826,7 @@ port group: the six stream prefixes, ``apb_``, the scan ports and the resets.
 It fails where a model's slack differs from the block's by more than 0.05 ns,
 where only one of them has a path, or where a group has no path in either
 mode. The models' own error, from interpolating their tables, was at most
-0.021 ns in run 15. The faults that the check is there for are larger: a model
+0.021 ns in run 21. The faults that the check is there for are larger: a model
 written without derates reads every stream input group 0.098 to 0.112 ns
 optimistic at ff and 0.27 to 0.35 ns at ss, and constraints without the 5%
 derate read every output group 0.12 to 0.37 ns optimistic at ss. The tolerance

@@ -47,7 +47,7 @@ with the hand-off SDCs, for run 14's models and this run's, and what changed
 in the other views.
 
 =====================================  ==========  =============
-item                                   run 14      run 15
+item                                   run 14      run 21
 =====================================  ==========  =============
 resets, ``func``, ss (ns)              +1.429      -0.000
 resets, ``func``, tt (ns)              +0.790      -0.000
