@@ -67,7 +67,7 @@ branches 99.3% covered, 5.0 cycles a write and 7 cycles of forwarding
 latency.
 
 ``signoff run --release`` on the same build (own output folder) ended in
-@RELEASE@.
+SIGNOFF FAIL (exit 1): 30 groups passed, ``record`` included (17 of 17 figures within 2% of ``runs/signoff.csv``), and ``goals`` failed on the outline goal alone, since the release bars allow nothing open.
 
 Project checks
 --------------
