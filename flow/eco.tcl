@@ -417,7 +417,7 @@ for {set number 1} {$number <= $eco_rounds && ![targets_met $kept]} {incr number
     set wires_before [wire_checksums]
 
     # Sizing and buffering
-    global_route -start_incremental -allow_congestion
+    global_route -start_incremental -allow_congestion -critical_nets_percentage $groute_critical_nets
     if {[limit_sum $figures] > 0} {
         repair_limits
     }
@@ -495,7 +495,7 @@ for {set number 1} {$number <= $eco_rounds && ![targets_met $kept]} {incr number
     }
     puts "eco edits    $added cells added, [llength $removed_cells] removed, $resized resized,\
           $moved moved; wires of $destroyed nets removed"
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion -critical_nets_percentage $groute_critical_nets
     check_net_names
 
     # Routing, antennas, fill and checks

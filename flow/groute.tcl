@@ -24,6 +24,7 @@ foreach {layer share} $groute_adjustments {
 # outline can be measured on the flow's own stages.
 file mkdir $groute_dir
 tee -variable route_log [list global_route -allow_congestion -verbose \
+                             -critical_nets_percentage $groute_critical_nets \
                              -congestion_report_file $groute_dir/congestion.rpt \
                              -guide_file $groute_dir/$design.guide]
 
@@ -73,6 +74,7 @@ set summary [open $groute_dir/summary.txt w]
 puts $summary "Global route of $design, signals on $signal_layers, clocks on $clock_layers"
 puts $summary ""
 puts $summary "Layer adjustments: [join [lmap {layer share} $groute_adjustments {concat $layer $share}] {, }]"
+puts $summary "Critical nets: $groute_critical_nets%"
 puts $summary ""
 puts $summary [format "%-6s %10s %10s %8s %6s %6s %10s" \
                    layer resource demand usage "max H" "max V" overflow]

@@ -172,26 +172,27 @@ if {$resume eq ""} {
     # their gates are kept, which buffer_ports skips, so both are set free
     # while it runs.
     set scan_gates [get_cells -quiet {scan_in_gate_* scan_out_gate_*}]
-    global_route -start_incremental -allow_congestion
+    global_route -start_incremental -allow_congestion -critical_nets_percentage $groute_critical_nets
     unset_case_analysis [get_ports $case_ports]
     unset_dont_touch $scan_gates
     buffer_ports
     set_dont_touch $scan_gates
     read_sdc $func_sdc
     detailed_placement
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion -critical_nets_percentage $groute_critical_nets
 
     for {set round 1} {$round <= $route_repair_rounds} {incr round} {
-        global_route -start_incremental -allow_congestion
+        global_route -start_incremental -allow_congestion -critical_nets_percentage $groute_critical_nets
         repair_limits
         repair_timing -setup -setup_margin $groute_setup_margin
         repair_hold $route_hold_margin
         detailed_placement
-        global_route -end_incremental -allow_congestion
+        global_route -end_incremental -allow_congestion -critical_nets_percentage $groute_critical_nets
 
         # The incremental update leaves several times the overflow of a
         # whole new route, so the die is routed again.
         tee -variable route_log [list global_route -allow_congestion -verbose \
+                                     -critical_nets_percentage $groute_critical_nets \
                                      -congestion_report_file $route_dir/congestion.rpt]
         set overflow [total_overflow $route_log]
 
@@ -256,14 +257,14 @@ if {[llength [info procs repair_extracted]] > 0} {
         if {[timing_met $route_setup_margin]} {
             break
         }
-        global_route -start_incremental -allow_congestion
+        global_route -start_incremental -allow_congestion -critical_nets_percentage $groute_critical_nets
         repair_limits
         if {[worst_slack -max -scene slow] < $route_setup_margin} {
             repair_timing -setup -setup_margin $route_setup_margin
         }
         repair_hold $extracted_hold_margin
         detailed_placement
-        global_route -end_incremental -allow_congestion
+        global_route -end_incremental -allow_congestion -critical_nets_percentage $groute_critical_nets
         route_in_detail
     }
 }

@@ -290,6 +290,12 @@ set groute_adjustments {
     met4  0.1
 }
 
+# Share of critical nets in every global route, full or incremental. At the
+# default the router lifts nets to upper layers by their slack, and slack
+# follows the wire values, so the route moved with any layer RC fitted to it.
+# At 0 the route does not depend on the wire values.
+set groute_critical_nets 0
+
 # =============================================================================
 # Routing
 # =============================================================================

@@ -664,8 +664,9 @@ proc fresh_global_route {} {
         $net clearGuides
     }
 
-    # Critical nets take the router's default share, as in the route stage
-    tee -variable route_log {global_route -allow_congestion -verbose}
+    # Critical nets take the flow's share, as in the route stage
+    tee -variable route_log [list global_route -allow_congestion -verbose \
+                                 -critical_nets_percentage $::groute_critical_nets]
     set overflow ""
     set in_table 0
     foreach line [split $route_log \n] {
@@ -904,8 +905,8 @@ puts [format "layer rc     %d paths, %d nets, stored global routes, platform wor
 # New global route
 # =============================================================================
 
-# Critical nets of the new route go by the slack of global route estimates
-# with the flow's wire values, as in the route stage
+# The new route is timed with the flow's wire values, as in the route
+# stage, which matters only where critical nets go by their slack
 set started [clock seconds]
 set route_values [expr {[file exists $layer_rc] ? $layer_rc : $platform_rc}]
 set_wire_values
@@ -1156,7 +1157,8 @@ if {$check_rc eq ""} {
 } else {
     puts $report "Values of $check_rc, checked on the $path_count worst setup paths at ss."
 }
-puts $report "New global route of the routed netlist, timed with the wire values of $route_values:"
+puts $report "New global route of the routed netlist, critical nets $groute_critical_nets%, timed with the wire values of"
+puts $report "$route_values:"
 puts $report [format "%d nets routed anew, overflow %d, %s um" [dict get $fresh_route wired] \
                   [dict get $fresh_route overflow] [dict get $fresh_route wire_length]]
 puts $report ""
