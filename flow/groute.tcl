@@ -90,8 +90,12 @@ puts $summary "Timing with propagated clocks and global route parasitics, func m
 puts $summary [format "%-34s %10.3f ns" "setup WNS at ss" [expr {min(0.0, [worst_slack -max -scene slow])}]]
 puts $summary [format "%-34s %10.3f ns" "setup TNS at ss" [total_negative_slack -max -scene slow]]
 puts $summary [format "%-34s %10.3f ns" "setup worst slack at ss" [worst_slack -max -scene slow]]
+puts $summary [format "%-34s %10.3f ns" "setup worst slack at ff" [worst_slack -max -scene fast]]
+puts $summary [format "%-34s %10.3f ns" "setup TNS at ff" [total_negative_slack -max -scene fast]]
 puts $summary [format "%-34s %10.3f ns" "hold WNS at ss" [expr {min(0.0, [worst_slack -min -scene slow])}]]
+puts $summary [format "%-34s %10.3f ns" "hold TNS at ss" [total_negative_slack -min -scene slow]]
 puts $summary [format "%-34s %10.3f ns" "hold WNS at ff" [expr {min(0.0, [worst_slack -min -scene fast])}]]
+puts $summary [format "%-34s %10.3f ns" "hold TNS at ff" [total_negative_slack -min -scene fast]]
 close $summary
 
 # =============================================================================
