@@ -178,21 +178,31 @@ stage_slack: $(STAGE_SLACK_FILES)
 # renamed layer_rc.rejected.tcl. A fit that is kept is copied by hand from
 # build/layer_rc/layer_rc.tcl to flow/layer_rc.tcl, which every stage from
 # placement on then reads. LAYER_RC_CHECK=FILE judges that file alone.
+#
+# The sessions end with an error on a miss, so the verdict is read from
+# their reports instead. A missing report fails, and a miss passes only as
+# pending where signoff/pending lists it.
 LAYER_RC_DIR   := build/layer_rc
 LAYER_RC_CHECK ?=
 LAYER_RC_RUN    = $(PNR_RUN) scripts/layer_rc_fit.tcl 2>&1
 
 .PHONY: layer_rc_fit
 layer_rc_fit:
-	@mkdir -p $(LAYER_RC_DIR)
-ifneq ($(LAYER_RC_CHECK),)
-	LAYER_RC_DIR=$(LAYER_RC_DIR) LAYER_RC_CHECK=$(LAYER_RC_CHECK) $(LAYER_RC_RUN) | tee $(LAYER_RC_DIR)/layer_rc_check.log
-else
-	LAYER_RC_DIR=$(LAYER_RC_DIR) $(LAYER_RC_RUN) | tee $(LAYER_RC_DIR)/layer_rc_fit.log
 	@mkdir -p $(LAYER_RC_DIR)/own_route
-	LAYER_RC_DIR=$(LAYER_RC_DIR)/own_route LAYER_RC_CHECK=$(LAYER_RC_DIR)/layer_rc.tcl $(LAYER_RC_RUN) \
-	    | tee $(LAYER_RC_DIR)/own_route/layer_rc_check.log \
-	    || { mv -f $(LAYER_RC_DIR)/layer_rc.tcl $(LAYER_RC_DIR)/layer_rc.rejected.tcl; exit 1; }
+ifneq ($(LAYER_RC_CHECK),)
+	rm -f $(LAYER_RC_DIR)/check_report.txt
+	LAYER_RC_DIR=$(LAYER_RC_DIR) LAYER_RC_CHECK=$(LAYER_RC_CHECK) $(LAYER_RC_RUN) \
+	    | tee $(LAYER_RC_DIR)/layer_rc_check.log || true
+	$(TCLSH) scripts/layer_rc_verdict.tcl $(LAYER_RC_DIR)/check_report.txt
+else
+	rm -f $(LAYER_RC_DIR)/layer_rc.tcl $(LAYER_RC_DIR)/fit_report.txt $(LAYER_RC_DIR)/own_route/check_report.txt
+	LAYER_RC_DIR=$(LAYER_RC_DIR) $(LAYER_RC_RUN) | tee $(LAYER_RC_DIR)/layer_rc_fit.log || true
+	if [ -f $(LAYER_RC_DIR)/layer_rc.tcl ]; then \
+	    LAYER_RC_DIR=$(LAYER_RC_DIR)/own_route LAYER_RC_CHECK=$(LAYER_RC_DIR)/layer_rc.tcl $(LAYER_RC_RUN) \
+	        | tee $(LAYER_RC_DIR)/own_route/layer_rc_check.log \
+	        || mv -f $(LAYER_RC_DIR)/layer_rc.tcl $(LAYER_RC_DIR)/layer_rc.rejected.tcl; \
+	fi
+	$(TCLSH) scripts/layer_rc_verdict.tcl $(LAYER_RC_DIR)/fit_report.txt $(LAYER_RC_DIR)/own_route/check_report.txt
 endif
 
 # ------------------------------------------------------------------------------
