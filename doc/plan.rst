@@ -636,15 +636,17 @@ data path delay within 5% of extraction. The fit reads the routed database
 and, in its own session, removes the wire and guides of every signal net and
 routes the netlist again globally. The stored global routes are not used,
 because they are stale for 270 nets that the route stage's repair moved. The
-new route takes the route stage's layer ranges, layer adjustments and default
-share of critical nets, and is timed with the flow's wire values, as the
-route stage's is. Each layer's extracted values per um of routed wire are
+new route takes the route stage's layer ranges, layer adjustments and share
+of critical nets, and is timed with the flow's wire values, as the route
+stage's is. Each layer's extracted values per um of routed wire are
 scaled by routed over estimated length, and then all values are moved
 together to lower the worst path error, each within its range. A second
 session routes the netlist again with the fitted values as the flow's wire
-values and checks them on that route, since the global router places
-critical nets by their slack. The fit is kept only if it holds on both
-routes.
+values and checks them on that route, since a global router that promotes
+critical nets places them by their slack. The fit is kept only if it holds on
+both routes. The target reads the verdict from the reports of both sessions,
+and fails on a missing report and on a miss that the pending list does not
+give, as ``make stage_slack`` does for the stage margins.
 
 The following table gives each value's range beside the kit's values.
 Capacitance is that of a min-width wire, the only width that the router draws
@@ -694,8 +696,105 @@ path nets it lays 1.35 times the routed length (1.8 times on met3 and met4),
 and 82% of the routed wire lies on the same layer in both. Routed without
 critical nets (``-critical_nets_percentage 0``), the global route no longer
 depends on the wire values, and a fit on it reached 3.96% (mean 1.33%) and
-held on its own route. A flow whose global route and route stages route that
-way could close the target, on a new layout fitted again.
+held on its own route. That fit was made in a copy of the fit script on run
+14's routed design, whose routes still had critical nets promoted.
+
+Every global route of the flow is therefore routed without critical nets
+(``groute_critical_nets`` in the settings): the global route stage, the full
+and incremental routes of the route stage, the incremental routes of the ECO
+stage and the fit's own route. The following table gives what that costs at
+global route on run 22's clock-tree database, both routes made by the global
+route stage's script at 4 threads. The first column equals run 22's own
+global route.
+
+==========================  ==================  =================
+global route                critical nets       without critical
+                            promoted (run 22)   nets
+==========================  ==================  =================
+overflow, met1 to met4      383, 720, 243, 9    237, 539, 172, 10
+overflow, total             1,355               958
+wire length                 8,137,466 um        8,160,225 um
+setup worst slack, ss       +0.392 ns           -0.161 ns
+setup TNS, ss               0.000 ns            -0.161 ns
+setup worst slack, ff       +3.239 ns           +3.174 ns
+hold worst slack, ss / ff   -0.166 / -0.071     -0.130 / -0.055
+hold TNS, ss / ff           -1.074 / -0.765     -0.435 / -0.348
+==========================  ==================  =================
+
+The setup loss lies on one path, from ``u_q_b.entry_valid[44]`` to
+``u_regs.status_queues``, and the next endpoint has +0.288 ns. The layout was
+then rebuilt from the floorplan at 4 threads on commit 1f14167 (route run
+348fc3964e50). Placement and clock tree came out equal to run 22's. The
+following table compares the route and ECO stages with run 22.
+
+=========================================  ===================  ===================
+route and ECO stages                       run 22               route run
+                                                                348fc3964e50
+=========================================  ===================  ===================
+setup ss, repair rounds 1 to 3 (ns)        1.278, 1.250, 1.152  1.180, 1.034, 1.040
+overflow, repair rounds 1 to 3             5,053, 653, 980      4,987, 5,519, 5,616
+cells added before routing                 4,300                4,491
+setup ss, extracted, after repair (ns)     +0.654               +1.233
+slew misses after the route stage          0                    1
+setup ss after the ECO stage (ns)          +0.654               +1.234
+hold ss / ff after the ECO stage (ns)      +0.497 / +0.097      +0.493 / +0.099
+router violations, antenna violations      0, 0                 0, 0
+=========================================  ===================  ===================
+
+The route stage's repair on extracted wires left the one slew miss, and the
+ECO stage mended it in one round with 14 cells added and 24 resized. The
+full new routes of the later repair rounds overflow several times more than
+in run 22, without router violations after detailed routing.
+
+``make layer_rc_fit`` on this layout missed. The following table gives the
+error of the data path delay on its 200 paths. The fit's values end at their
+ranges' limits: the resistance of met1 and met3 at the slow rules', and that
+of met2 and met4 at the lower limit.
+
+======================================  ======  =====  =======
+estimate, route run 348fc3964e50        worst   mean   over 5%
+======================================  ======  =====  =======
+stored global route, platform values    12.00%  2.62%  21
+new global route, platform values       10.27%  2.39%  22
+new global route, scaled routed values  9.38%   2.29%  22
+new global route, fit                   6.10%   1.65%  12
+======================================  ======  =====  =======
+
+The own-route check did not run, because the fit missed on the first route.
+A global route made in a separate session with the fit's values as the wire
+values laid exactly the wire length of the fit's route (8,272,568 um), so the
+route no longer depends on the wire values, and both checks judge the same
+route.
+
+The miss comes from a few long nets on each path that the global route and
+the router lay on different layers or at different lengths, in both
+directions. On the path nets the new route lays 1.16 and 1.09 times the
+routed length on met1 and met2 but 1.42 and 1.57 times on met3 and met4.
+The estimate is too fast where the router keeps long runs on met1 that the
+global route puts on met3, or where the global route lays less wire than the
+router, and too slow where it lays more. The following table gives the
+paths of largest error, each with the long net whose stage moves most, its
+routed and estimated length on met1 and met3, and its extracted and
+estimated wire capacitance.
+
+===================================  =======  ====================  ===========  =============  =============
+endpoint                             error    long net              met1 um      met3 um        wire C pF
+===================================  =======  ====================  ===========  =============  =============
+``u_q_br.u_order.request[0]``        +6.10%   ``net7703``           26 / 20      251 / 391      0.079 / 0.103
+``u_q_a.consume_beats[0..2]`` (DE)   -5.98%   ``net39030``          765 / 139    226 / 1,090    0.359 / 0.289
+``u_q_a.consume_beats[1]``           -5.93%   ``net36871``          661 / 502    706 / 1,267    0.380 / 0.429
+``u_rx_b.write_slot[1]``             -5.86%   ``net36003``          40 / 29      334 / 161      0.161 / 0.116
+``u_rx_br.in_data[127]``             -5.79%   ``br_out_data[127]``  506 / 64     218 / 888      0.210 / 0.236
+``u_rx_br.in_data[122]``             +5.76%   ``br_out_data[122]``  662 / 841    49 / 2         0.136 / 0.173
+===================================  =======  ====================  ===========  =============  =============
+
+A path that is too fast asks for slower met3, and one that is too slow for
+faster met3 or met1, so no single set of layer values within the physical
+ranges meets the bound on this route. Routing without critical nets removes
+the dependence of the route on the wire values, but not the disagreement of
+the global route with the router on long nets. The 3.96% of the copy did not
+carry over to a layout routed that way, so the release keeps the platform's
+values and the target stays open.
 
 13.3 Stage margins
 ------------------
