@@ -758,13 +758,15 @@ stored global route, platform values    12.00%  2.62%  21
 new global route, platform values       10.27%  2.39%  22
 new global route, scaled routed values  9.38%   2.29%  22
 new global route, fit                   6.10%   1.65%  12
+route timed with the fit, fit           6.10%   1.65%  12
 ======================================  ======  =====  =======
 
-The own-route check did not run, because the fit missed on the first route.
-A global route made in a separate session with the fit's values as the wire
-values laid exactly the wire length of the fit's route (8,272,568 um), so the
-route no longer depends on the wire values, and both checks judge the same
-route.
+The target skips the check on the fit's own route once the first route
+misses, so that check was run alone on the rejected values
+(``LAYER_RC_CHECK``). Routed with the fit's values as the wire values, the
+netlist gave the same overflow (855), wire length (8,272,568 um) and path
+errors as on the fit's route. The route no longer depends on the wire
+values, and the two checks judge the same route.
 
 The miss comes from a few long nets on each path that the global route and
 the router lay on different layers or at different lengths, in both
