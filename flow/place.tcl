@@ -276,6 +276,17 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# From here on ports are timed against the tree to come. Their hold delay
+# is added now, so that setup repair and the placed timing count it rather
+# than the clock tree stage's hold repair.
+expect_clock_tree
+set hold_cells [cell_list $kit(hold_cells)]
+estimate_parasitics -placement
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $place_hold_margin
+set_dont_use $hold_cells
+detailed_placement
+
 # Setup repair on the placed wires
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin

@@ -243,6 +243,30 @@ set cts_setup_margin    1.797
 set groute_setup_margin 1.361
 set route_setup_margin  0.049
 
+# Clock tree expected at placement. Insertion is the mean of early and late
+# arrival at the registers at ss (run 22), in ns. Port budgets count from
+# one register's arrival, and sign-off gives that path no common credit
+# with the register at the other end, so a port path carries the derate on
+# the whole insertion at both ends.
+set place_clock_insertion {clk 4.9 pclk 0.88}
+set place_clock_derate    0.05
+
+# Hold margin of the port repair at placement, in ns. The fast corner sets
+# the hold delay that a port needs (0.25 ns there, about 0.7 ns of delay
+# cells at ss), and placement times the slow corner alone, where the model
+# asks for 0.35 ns.
+set place_hold_margin     0.35
+
+proc expect_clock_tree {} {
+    foreach {name insertion} $::place_clock_insertion {
+        set clock [get_clocks $name]
+        set port_side [expr {2.0 * $::place_clock_derate * $insertion}]
+        set_clock_latency -min [expr {$insertion - $port_side}] $clock
+        set_clock_latency -max [expr {$insertion + $port_side}] $clock
+        set_clock_latency -clock $clock $insertion [all_registers -clock $clock -clock_pins]
+    }
+}
+
 # Net weight of a clock gate's output in global placement (1 is plain)
 set clock_gate_cells   sky130_fd_sc_hd__sdlclkp_*
 set gated_net_weight   8

@@ -65,8 +65,9 @@ switch -- $stage {
         read_sdc $func_sdc
         set_wire_values
         set_routing_layers -signal $signal_layers -clock $clock_layers
+        expect_clock_tree
         estimate_parasitics -placement
-        set parasitics "placement estimate, ideal clocks"
+        set parasitics "placement estimate, ideal clocks at the expected insertion"
     }
     cts {
         read_db $cts_dir/$design.odb
