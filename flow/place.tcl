@@ -111,7 +111,11 @@ foreach inst [$block getInsts] {
 }
 puts [format "clock gates   %5d gated nets weighted %s" $gated_nets $gated_net_weight]
 
-global_placement -timing_driven -virtual_cts -density $place_density
+set place_tool_options {}
+if {[file exists tools/place_options.tcl]} {
+    source tools/place_options.tcl
+}
+global_placement -timing_driven -virtual_cts -density $place_density {*}$place_tool_options
 foreach blockage $placement_blockages {
     odb::dbBlockage_destroy $blockage
 }

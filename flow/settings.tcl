@@ -230,6 +230,9 @@ set sync_patterns       {*_sync.* *_reset.*}
 set channel_share  [setting_from_env CHANNEL_SHARE 0]
 set band_share     [setting_from_env BAND_SHARE 1.0]
 
+# Seed of global placement, changed only to measure the spread between runs
+set place_seed     [setting_from_env PLACE_SEED 1]
+
 set signal_layers  $kit(min_routing_layer)-$kit(max_routing_layer)
 set clock_layers   met3-$kit(max_routing_layer)
 set place_density  0.62
