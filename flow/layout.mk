@@ -39,14 +39,18 @@ floorplan: $(FLOORPLAN_DIR)/htt_tunnel.odb
 # Placement: global placement, scan chains, repair, legalization, timing
 # ------------------------------------------------------------------------------
 
+# PLACE_SEED draws another global placement of the same flow
+PLACE_SEED ?=
+
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/htt_tunnel.odb
-$(PLACE_DIR)/inputs.sha: STAGE_COMMAND = $(PNR_RUN) flow/place.tcl $(shell $(PNR_VERSION))
+$(PLACE_DIR)/inputs.sha: STAGE_COMMAND = $(PNR_RUN) flow/place.tcl $(shell $(PNR_VERSION)) seed=$(PLACE_SEED)
 $(PLACE_DIR)/inputs.sha: STAGE_INPUTS = $(FLOORPLAN_DIR)/inputs.sha flow/settings.tcl flow/place.tcl \
-    flow/scan_stitch.tcl $(FUNC_SDC) constraints/common.sdc $(wildcard flow/layer_rc.tcl)
+    flow/scan_stitch.tcl $(FUNC_SDC) constraints/common.sdc $(wildcard flow/layer_rc.tcl) \
+    $(wildcard tools/place_options.tcl)
 
 $(PLACE_DIR)/htt_tunnel.odb: $(PLACE_DIR)/inputs.sha
 	rm -f $@ $(PLACE_DIR)/htt_tunnel.def $(PLACE_DIR)/htt_tunnel.v $(PLACE_DIR)/scan_chains.txt
-	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
+	PLACE_SEED=$(PLACE_SEED) $(PNR_RUN) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
 	LAYOUT_DEF=$(PLACE_DIR)/htt_tunnel.def LAYOUT_PICTURE=$(PLACE_DIR)/htt_tunnel.png \
 	    $(PICTURE_RUN) > $(PLACE_DIR)/picture.log 2>&1
 
