@@ -146,10 +146,15 @@ picture: $(ROUTE_DIR)/htt_tunnel.odb
 # ------------------------------------------------------------------------------
 
 # Reads the stage databases and the sign-off parasitics as they stand, so it
-# runs after make route and a whole sign-off run and rebuilds neither.
+# runs after make route and a whole sign-off run and rebuilds neither. A run
+# without sign-off is measured against the route stage's own extraction
+# (REFERENCE_SPEF=build/route/htt_tunnel.slow.spef FINAL_DIR=build/route).
+# The margins are drawn from this run's drift and the runs listed in
+# STAGE_DRIFT_RUNS.
 STAGE_SLACK_DIR   := build/stage_slack
 STAGE_SLACK_FILES := $(foreach stage,place cts groute route signoff,$(STAGE_SLACK_DIR)/$(stage).csv)
 REFERENCE_SPEF    ?= build/signoff/htt_tunnel/parasitics/ss_100C_1v60.spef
+STAGE_DRIFT_RUNS  ?= runs/stage_drift.csv
 
 .PHONY: stage_slack
 .NOTPARALLEL: stage_slack
@@ -169,7 +174,7 @@ $(STAGE_SLACK_DIR)/signoff.csv: FORCE
 	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/stage_slack.tcl 2>&1 | tee $(@D)/signoff.log
 
 stage_slack: $(STAGE_SLACK_FILES)
-	$(TCLSH) scripts/stage_drift.tcl $(STAGE_SLACK_DIR)
+	$(TCLSH) scripts/stage_drift.tcl $(STAGE_SLACK_DIR) $(STAGE_DRIFT_RUNS)
 
 # ------------------------------------------------------------------------------
 # Layer RC fitted to extraction on the worst setup paths

@@ -24,7 +24,8 @@ flow_release: $(SETUP_DIR)/done
 	if [ -f flow/layer_rc.tcl ]; then cp flow/layer_rc.tcl $(FLOW_RELEASE_DIR)/layer_rc/; \
 	else cp $(LAYER_RC_DIR)/layer_rc*.tcl $(FLOW_RELEASE_DIR)/layer_rc/; fi
 	test -s $(STAGE_SLACK_DIR)/drift.txt
-	cp $(STAGE_SLACK_DIR)/drift.txt scripts/stage_slack.tcl scripts/stage_drift.tcl $(FLOW_RELEASE_DIR)/margins/
+	cp $(STAGE_SLACK_DIR)/drift.txt scripts/stage_slack.tcl scripts/stage_drift.tcl $(STAGE_DRIFT_RUNS) \
+	    $(FLOW_RELEASE_DIR)/margins/
 	grep -E '^set (place|cts|groute|route)_setup_margin' flow/settings.tcl > $(FLOW_RELEASE_DIR)/margins/margins.tcl
 	test -s $(FLOW_RELEASE_DIR)/margins/margins.tcl
 	ls -R $(FLOW_RELEASE_DIR)

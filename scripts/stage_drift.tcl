@@ -3,9 +3,10 @@
 # Setup slack drift of each stage against sign-off
 # ==============================================================================
 #
-# Usage: tclsh scripts/stage_drift.tcl [DIR]
+# Usage: tclsh scripts/stage_drift.tcl [DIR [RUNS]]
 
-set folder [expr {[llength $argv] ? [lindex $argv 0] : "build/stage_slack"}]
+set folder [expr {[llength $argv] > 0 ? [lindex $argv 0] : "build/stage_slack"}]
+set runs_file [expr {[llength $argv] > 1 ? [lindex $argv 1] : "runs/stage_drift.csv"}]
 set stages {place cts groute route}
 set report [file join $folder drift.txt]
 
@@ -138,6 +139,82 @@ foreach stage $stages {
 }
 
 # ==============================================================================
+# Margins over runs
+# ==============================================================================
+
+# Largest drift of each stage in earlier runs of the same flow, one run a
+# row. A stage that a run cannot measure, or whose flow has changed since,
+# reads n/a.
+proc read_runs {file} {
+    if {![file exists $file]} {
+        fail "$file is missing"
+    }
+    set channel [open $file]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    set header [split [lindex $lines 0] ,]
+    if {[lrange $header 0 2] ne {run seed reference} || [lrange $header 3 end] ne $::stages} {
+        fail "$file: header must be run,seed,reference,[join $::stages ,]"
+    }
+    set runs {}
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line ,]
+        if {[llength $fields] != [llength $header]} {
+            fail "$file: unparsed line: $line"
+        }
+        foreach value [lrange $fields 3 end] {
+            if {$value ne "n/a" && ![string is double -strict $value]} {
+                fail "$file: unparsed value $value: $line"
+            }
+        }
+        lappend runs $fields
+    }
+    return $runs
+}
+
+# One-sided 95% quantiles of Student's t by degrees of freedom
+set student_t {1 6.314 2 2.920 3 2.353 4 2.132 5 2.015 6 1.943 7 1.895 8 1.860 9 1.833 10 1.812
+               12 1.782 15 1.753 20 1.725 30 1.697}
+proc student_quantile {freedom} {
+    set quantile 1.645
+    foreach {degrees value} $::student_t {
+        if {$degrees <= $freedom} {
+            set quantile $value
+        }
+    }
+    return $quantile
+}
+
+# The margin is the upper 95% prediction bound of the next run's largest
+# drift, from the mean and spread of the runs, and never less than the
+# largest drift seen.
+set earlier_runs [read_runs $runs_file]
+set run_margins {}
+foreach entry $margins {
+    lassign $entry stage drift
+    set column [expr {3 + [lsearch $stages $stage]}]
+    set values [list $drift]
+    foreach run $earlier_runs {
+        if {[lindex $run $column] ne "n/a"} {
+            lappend values [lindex $run $column]
+        }
+    }
+    set count [llength $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double($count)}]
+    set squares 0.0
+    foreach value $values {
+        set squares [expr {$squares + ($value - $mean) ** 2}]
+    }
+    set spread [expr {$count > 1 ? sqrt($squares / ($count - 1)) : 0.0}]
+    if {$count < 3} {
+        fail "$stage: [expr {$count - 1}] earlier runs in $runs_file, at least 2 are needed"
+    }
+    set bound [expr {$mean + [student_quantile [expr {$count - 1}]] * $spread * sqrt(1.0 + 1.0 / $count)}]
+    set largest [tcl::mathfunc::max {*}$values]
+    lappend run_margins [list $stage $count $mean $spread $largest [expr {max($bound, $largest)}]]
+}
+
+# ==============================================================================
 # Report
 # ==============================================================================
 
@@ -170,6 +247,29 @@ foreach entry $margins {
                        "$short_worst / $worst_total" "$short_all / $all_total"]
 }
 
+puts $channel ""
+puts $channel "Largest drift of this run and of the runs in $runs_file,"
+puts $channel "and the upper 95% prediction bound of the next run's, never below the largest"
+puts $channel ""
+puts $channel [format "%-8s %-6s %-10s %s" run seed reference [join [lmap stage $stages {format %8s $stage}] ""]]
+foreach run $earlier_runs {
+    set values [lmap value [lrange $run 3 end] {
+        if {$value eq "n/a"} {
+            format %8s $value
+        } else {
+            format %8.3f $value
+        }
+    }]
+    puts $channel [format "%-8s %-6s %-10s %s" {*}[lrange $run 0 2] [join $values ""]]
+}
+puts $channel [format "%-8s %-6s %-10s %s" this "" "" \
+                   [join [lmap entry $margins {format %8.3f [lindex $entry 1]}] ""]]
+puts $channel ""
+puts $channel [format "%-8s %6s %8s %8s %8s %10s" stage runs mean spread largest "margin ns"]
+foreach entry $run_margins {
+    puts $channel [format "%-8s %6d %8.3f %8.3f %8.3f %10.3f" {*}$entry]
+}
+
 # Margins that the flow applies, against the drift that they must cover
 set settings [open flow/settings.tcl]
 set settings_text [read $settings]
@@ -186,11 +286,12 @@ if {[file exists signoff/pending]} {
 }
 set uncovered {}
 puts $channel ""
-puts $channel "Margins that the flow applies (flow/settings.tcl) against the largest drift"
+puts $channel "Margins that the flow applies (flow/settings.tcl) against the largest drift of this run\nand the bound over runs"
 puts $channel ""
-puts $channel [format "%-8s %10s %10s %8s" stage "applied" "drift" covered]
-foreach entry $margins {
+puts $channel [format "%-8s %10s %10s %10s %8s" stage "applied" "drift" "bound" covered]
+foreach entry $margins run_entry $run_margins {
     lassign $entry stage drift
+    set bound [lindex $run_entry end]
     if {![regexp "\nset ${stage}_setup_margin\\s+(\\S+)" $settings_text -> applied]} {
         close $channel
         fail "flow/settings.tcl sets no ${stage}_setup_margin"
@@ -199,7 +300,10 @@ foreach entry $margins {
     if {$covered eq "no"} {
         lappend uncovered [format "%s %.3f ns against %.3f ns" $stage $drift $applied]
     }
-    puts $channel [format "%-8s %10.3f %10.3f %8s" $stage $applied $drift $covered]
+    if {$applied < $bound} {
+        set covered "$covered, under bound"
+    }
+    puts $channel [format "%-8s %10.3f %10.3f %10.3f %8s" $stage $applied $drift $bound $covered]
 }
 close $channel
 file rename -force $report.new $report
