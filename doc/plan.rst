@@ -703,36 +703,116 @@ way could close the target, on a new layout fitted again.
 ``make stage_slack`` times every setup endpoint at ss as each stage times
 itself and against sign-off's own extraction of the routed design, and joins
 them endpoint by endpoint; drift is a stage's slack less sign-off's. A stage's
-margin is the largest drift over the 1,000 endpoints worst at sign-off. The
+drift in a run is the largest over the 1,000 endpoints worst at sign-off. The
 largest is chosen, not a percentile, because any one of those endpoints can
 set the sign-off slack, and a margin that left 1% of them out would promise
 nothing for the endpoint that fails. The placement and clock-tree figures
 hold the repairs of the later stages as well as the estimate's error, so they
-bound what a stage's slack promises, not the estimate alone.
+bound what a stage's slack promises, not the estimate alone. Each stage's
+setup repair aims at its margin.
 
-Each stage's setup repair aims at its margin. The following table gives the
-drift of run 14, from which the margins were first set, and of run 16, the
-first run with them applied.
+The margins in use are the larger of the drifts of runs 14 and 16, as the
+following table gives. The release run (run 22) measured them again: the
+clock-tree, global-route and detailed-route margins covered its drift (1.168,
+1.195 and 0.028 ns), and the placement margin fell 0.078 ns short (2.312 ns).
 
 =======================  ===========  ===========  ===========  =========
-stage                    largest,     largest,     99th %,      margin ns
-                         run 14 (ns)  run 16 (ns)  run 16 (ns)
+stage                    largest,     largest,     largest,     margin ns
+                         run 14 (ns)  run 16 (ns)  run 22 (ns)
 =======================  ===========  ===========  ===========  =========
-placement, ideal clocks  2.234        2.188        2.029        2.234
-clock tree               1.797        1.367        1.318        1.797
-global route             0.595        1.361        1.019        1.361
-detailed route           0.016        0.049        0.031        0.049
+placement                2.234        2.188        2.312        2.234
+clock tree               1.797        1.367        1.168        1.797
+global route             0.595        1.361        1.195        1.361
+detailed route           0.016        0.049        0.028        0.049
 =======================  ===========  ===========  ===========  =========
 
-Run 16's drift exceeded run 14's margins at global route and after detailed
-routing, where its cause was not traced endpoint by endpoint. The margins are
-therefore the larger of the two runs' drifts. The release run (run 22)
-measured them again: the clock-tree, global-route and detailed-route margins
-covered its drift (1.168, 1.195 and 0.028 ns), and the placement margin fell
-0.078 ns short (2.312 ns). ``make stage_slack`` compares the applied margins
-with the drift and fails on a miss that the pending list does not give. At placement the margin
-costs area: setup repair there added 6,693 buffers against 1,931 in run 14,
-5% more placed cells, and fewer hold cells later (runs 15 and 16).
+At placement the margin costs area: setup repair there added 6,693 buffers
+against 1,931 in run 14, 5% more placed cells, and fewer hold cells later
+(runs 15 and 16).
+
+The placement drift of run 22 was split by timing the same endpoints in
+steps: the placed design with ideal clocks, the final netlist with ideal
+clocks and placement estimates (the difference is the later stages' repair),
+the same with propagated clocks without and with the 5% clock derates (tree
+and clock derate), and with sign-off's parasitics (wire). The rest, between
+the router's and the open tool's timing of the same parasitics, stayed under
+2 ps. The following table gives the parts in ns, as means over the 20
+endpoints with the largest placement drift in each class. The 20 largest of
+the design are all ports, every one a bridge input (``br_out_data`` into
+``u_rx_br.in_data``). No SRAM path is among the 1,000 worst at sign-off, and
+their parts are given for the 20 SRAM pins that drift most.
+
+===================  =======  =======  =======  ======  ======  ======
+class                mean     largest  repair   tree    clock   wire
+                     drift    drift                     derate
+===================  =======  =======  =======  ======  ======  ======
+port                 2.099    2.312    1.711    -0.029  0.459   -0.042
+register to          1.367    1.608    0.699    0.020   0.230   0.418
+register
+SRAM pins            1.380    2.110    0.365    -0.004  0.310   0.710
+===================  =======  =======  =======  ======  ======  ======
+
+The largest part is the hold delay that the clock-tree and route stages add
+to the port inputs (a delay cell and three buffers, 1.88 ns at ss, on
+``br_out_data[54]``). Port budgets count from one register's clock arrival,
+and sign-off gives that path no common credit with the register at the other
+end, so a port path carries the derate of the whole 4.9 ns insertion at both
+ends: 0.49 ns at ss and 0.2 ns at ff. The fast corner then needs about 0.3 ns
+of hold delay on each input, which costs three times as much at ss. The
+clock derate part is the same effect on setup.
+
+Placement therefore gives each clock its expected insertion as ideal latency
+(4.9 ns on ``clk`` and 0.88 ns on ``pclk`` at ss, from run 22) and puts the
+derate of the whole insertion at both ends on the ports' side, so that port
+paths see 0.49 ns more at setup and at hold, while register-to-register paths
+see none. Hold is then repaired at ss with a margin of 0.35 ns, which gives
+the inputs about the 0.25 ns that the fast corner will ask, before setup
+repair. On run 22's floorplan the mean placement drift of those 20 bridge
+inputs fell from 2.120 to 0.309 ns (largest 0.521 ns), and hold after the
+tree moved from -0.334 to +0.221 ns at ss and from -0.200 to +0.030 ns at ff
+(runs 22 and 23a, runs table).
+
+Each margin is the upper 95% prediction bound of the next run's drift, from
+runs of the same flow that differ in the placement seed, and never less than
+the largest drift seen: mean + t x s x sqrt(1 + 1/n), with n runs, their
+standard deviation s and Student's t at 95% one-sided for n - 1 degrees of
+freedom. The largest of a few runs misses the next one too often, since run
+16 and run 22 each exceeded the margin drawn from the runs before them. The
+thread count is no perturbation, because the router gives the same layout at
+any count (run 22's flow at 3 threads rebuilt its routed DEF exactly).
+
+Runs without sign-off are measured against the route stage's own extraction.
+On run 22 that reference gave 2.339, 1.214 and 1.237 ns at placement, clock
+tree and global route, 0.027 to 0.046 ns above sign-off's, so it errs on the
+safe side. It cannot measure the detailed-route stage, whose own extraction
+it is, so that margin comes from the sign-off runs 14, 16 and 22 alone.
+
+The following table gives the drift of the runs with the placement above
+(runs 23a to 23d, seeds 1 to 4) and the margins that the bound gives.
+``runs/stage_drift.csv`` holds these figures, and ``make stage_slack`` adds
+each new run's drift and prints every applied margin against its drift and
+the bound.
+
+==============  =======  =======  =======  =======  ======  ======  =========
+stage           23a      23b      23c      23d      mean    s       margin ns
+==============  =======  =======  =======  =======  ======  ======  =========
+placement       1.861    2.509    2.153    1.754    2.069   0.338   2.959
+clock tree      2.233    2.428    3.652    1.563    2.469   0.871   4.761
+global route    1.386    2.420    2.864    1.133    1.951   0.825   4.121
+detailed route  n/a      n/a      n/a      n/a      0.031   0.017   0.087
+==============  =======  =======  =======  =======  ======  ======  =========
+
+The detailed-route mean and spread are those of runs 14, 16 and 22 (0.016,
+0.049 and 0.028 ns).
+
+These margins are not yet applied. The clock-tree and global-route drift
+of these runs comes from slack that the route stage's repair takes after
+them. In run 23b a link input (``b_rx_data[100]``) gained a chain of slew,
+antenna and hold buffers there and lost 2.4 ns, and in run 23c the reset
+recovery paths from ``u_reset_sync`` to a queue's entry flags lost 3.6 ns
+after the tree through a longer buffer tree. A margin of 4.1 to 4.8 ns would
+ask for half the period at every endpoint, so those causes are to be mended
+before the margins move.
 
 13.4 Hand-off views
 -------------------

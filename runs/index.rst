@@ -38,6 +38,10 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 19   23   ECO           +0.518  0.0      +0.150   n/a       0    n/a           n/a            1.456   ECO stage on run 14's routed design, tight targets
 20   23   layer RC      n/a     n/a      n/a      n/a       n/a  n/a           n/a            1.456   third layer RC fit on a fresh global route of run 14: 5.26% worst
 22   23   sign-off      +0.700  0.0      +0.098   980       0    86,159        45.2% / 48.0%  1.456   release 1.0, make signoff from a fresh clone of 3828053
+23a  23   route         +0.206  0.0      +0.099   1,142     0    n/a           n/a            1.456   seed 1, 3 threads: placement times ports against the expected tree and pads their hold
+23b  23   route         +0.920  0.0      +0.098   2,192     0    n/a           n/a            1.456   as 23a, seed 2, one thread
+23c  23   route         +1.246  0.0      +0.090   2,028     0    n/a           n/a            1.456   as 23a, seed 3, one thread
+23d  23   route         +1.416  0.0      +0.092   6,593     0    n/a           n/a            1.456   as 23a, seed 4, one thread
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and
