@@ -39,14 +39,18 @@ floorplan: $(FLOORPLAN_DIR)/htt_tunnel.odb
 # Placement: global placement, scan chains, repair, legalization, timing
 # ------------------------------------------------------------------------------
 
+# PLACE_SEED draws another global placement of the same flow
+PLACE_SEED ?=
+
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/htt_tunnel.odb
-$(PLACE_DIR)/inputs.sha: STAGE_COMMAND = $(PNR_RUN) flow/place.tcl $(shell $(PNR_VERSION))
+$(PLACE_DIR)/inputs.sha: STAGE_COMMAND = $(PNR_RUN) flow/place.tcl $(shell $(PNR_VERSION)) seed=$(PLACE_SEED)
 $(PLACE_DIR)/inputs.sha: STAGE_INPUTS = $(FLOORPLAN_DIR)/inputs.sha flow/settings.tcl flow/place.tcl \
-    flow/scan_stitch.tcl $(FUNC_SDC) constraints/common.sdc $(wildcard flow/layer_rc.tcl)
+    flow/scan_stitch.tcl $(FUNC_SDC) constraints/common.sdc $(wildcard flow/layer_rc.tcl) \
+    $(wildcard tools/place_options.tcl)
 
 $(PLACE_DIR)/htt_tunnel.odb: $(PLACE_DIR)/inputs.sha
 	rm -f $@ $(PLACE_DIR)/htt_tunnel.def $(PLACE_DIR)/htt_tunnel.v $(PLACE_DIR)/scan_chains.txt
-	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
+	PLACE_SEED=$(PLACE_SEED) $(PNR_RUN) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
 	LAYOUT_DEF=$(PLACE_DIR)/htt_tunnel.def LAYOUT_PICTURE=$(PLACE_DIR)/htt_tunnel.png \
 	    $(PICTURE_RUN) > $(PLACE_DIR)/picture.log 2>&1
 
@@ -142,10 +146,15 @@ picture: $(ROUTE_DIR)/htt_tunnel.odb
 # ------------------------------------------------------------------------------
 
 # Reads the stage databases and the sign-off parasitics as they stand, so it
-# runs after make route and a whole sign-off run and rebuilds neither.
+# runs after make route and a whole sign-off run and rebuilds neither. A run
+# without sign-off is measured against the route stage's own extraction
+# (REFERENCE_SPEF=build/route/htt_tunnel.slow.spef FINAL_DIR=build/route).
+# The margins are drawn from this run's drift and the runs listed in
+# STAGE_DRIFT_RUNS.
 STAGE_SLACK_DIR   := build/stage_slack
 STAGE_SLACK_FILES := $(foreach stage,place cts groute route signoff,$(STAGE_SLACK_DIR)/$(stage).csv)
 REFERENCE_SPEF    ?= build/signoff/htt_tunnel/parasitics/ss_100C_1v60.spef
+STAGE_DRIFT_RUNS  ?= runs/stage_drift.csv
 
 .PHONY: stage_slack
 .NOTPARALLEL: stage_slack
@@ -165,7 +174,7 @@ $(STAGE_SLACK_DIR)/signoff.csv: FORCE
 	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/stage_slack.tcl 2>&1 | tee $(@D)/signoff.log
 
 stage_slack: $(STAGE_SLACK_FILES)
-	$(TCLSH) scripts/stage_drift.tcl $(STAGE_SLACK_DIR)
+	$(TCLSH) scripts/stage_drift.tcl $(STAGE_SLACK_DIR) $(STAGE_DRIFT_RUNS)
 
 # ------------------------------------------------------------------------------
 # Layer RC fitted to extraction on the worst setup paths

@@ -111,7 +111,11 @@ foreach inst [$block getInsts] {
 }
 puts [format "clock gates   %5d gated nets weighted %s" $gated_nets $gated_net_weight]
 
-global_placement -timing_driven -virtual_cts -density $place_density
+set place_tool_options {}
+if {[file exists tools/place_options.tcl]} {
+    source tools/place_options.tcl
+}
+global_placement -timing_driven -virtual_cts -density $place_density {*}$place_tool_options
 foreach blockage $placement_blockages {
     odb::dbBlockage_destroy $blockage
 }
@@ -274,6 +278,17 @@ foreach inst $held {
 # The improved placement has new wires, so repair once more
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# From here on ports are timed against the tree to come. Their hold delay
+# is added now, so that setup repair and the placed timing count it rather
+# than the clock tree stage's hold repair.
+expect_clock_tree
+set hold_cells [cell_list $kit(hold_cells)]
+estimate_parasitics -placement
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $place_hold_margin
+set_dont_use $hold_cells
 detailed_placement
 
 # Setup repair on the placed wires
