@@ -266,9 +266,12 @@ set cts_root_cell     sky130_fd_sc_hd__clkbuf_16
 # Leaf buffer of each SRAM clock pin, which drives up to 200 um of wire
 set cts_macro_cell    sky130_fd_sc_hd__clkbuf_16
 
-# Registers under one leaf buffer. Fewer than the tree builder takes by
-# itself keep the clock pin slew under 150 ps at the typical corner.
-set cts_cluster_size  12
+# Registers under one leaf buffer. The branch below a clock gate is the
+# deepest of the tree, and every other branch is padded to it. With 12
+# registers a leaf, a gate's 68 registers took three levels below it, and
+# with 24 they take two. Fewer than the tree builder takes by itself keep
+# the clock pin slew under 150 ps at the typical corner.
+set cts_cluster_size  24
 
 # Skew limit of the tree in ns, which also bounds the skew that the tree
 # builder spends on timing. Registers on port paths must stay within 0.3 ns
