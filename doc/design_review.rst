@@ -186,3 +186,25 @@ R20  low       The soft blockages at the lower ends of the   Not changed: liftin
 R21  low       The plan gave 3.39 mm2 for the macros with    Corrected to 3.29 mm2; 2,912 x 1,824 um gives   Floorplan check on run 17: 58.0% with
                their halos; the LEF sizes give 3.29 mm2.     55.2% with the 1.09 mm2 of run 14's cells.      run 17's placed cells.
 ===  ========  ============================================  ==============================================  =========================================
+
+5. Review of run 22
+===================
+
+The release run's clock tree was read for what makes it long and what that
+costs at the chip. The following table gives the finding.
+
+===  ========  ============================================  ==============================================  =========================================
+no.  severity  failing case                                  fix                                             test or run
+===  ========  ============================================  ==============================================  =========================================
+F6   medium    The ``clk`` tree's insertion delay is 5.06    Leaves of 24 registers in place of 12, so a     Run 22c against run 22, on the flow's
+               ns at ss, half the period, and the chip's     gate's registers hang two levels below it and   extraction at ss: mean arrival 4.898 to
+               tree must match it at the I/O hub. With 5%    the tree is 15 levels deep in place of 16,      4.835 ns, latest 5.240 to 5.092 ns, port
+               OCV, each nanosecond of tree below a          with 2,337 clock buffers in place of 3,645.     registers within 0.157 and 0.148 ns of
+               register pair's common point costs 0.05 ns    Weak and delay cells left out of the tree, a    the mean, clock wire 420,404 to 400,577
+               of setup on either side (the worst setup      0.45 ns skew limit and the spacing rule on      um, clock power 27.8 to 27.5 mW at
+               pair's launch clock passes 14 levels). The    every trunk level were tried and dropped. The   default activity, hold cells 2,388 to
+               tree builder pads every branch to the         trunk's long wires from the west entry remain.  3,231. Not signed off.
+               deepest, a clock gate's: three levels below
+               the gate for its 68 registers, and 0.45 ns
+               of padding on the average register.
+===  ========  ============================================  ==============================================  =========================================

@@ -38,6 +38,7 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 19   23   ECO           +0.518  0.0      +0.150   n/a       0    n/a           n/a            1.456   ECO stage on run 14's routed design, tight targets
 20   23   layer RC      n/a     n/a      n/a      n/a       n/a  n/a           n/a            1.456   third layer RC fit on a fresh global route of run 14: 5.26% worst
 22   23   sign-off      +0.700  0.0      +0.098   980       0    86,159        45.2% / 48.0%  1.456   release 1.0, make signoff from a fresh clone of 3828053
+22c  23   ECO           +0.552  0.0      +0.103   733       0    86,159        45.2% / n/a    1.456   leaves of 24 registers, clock tree to ECO on run 22's placement
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and
