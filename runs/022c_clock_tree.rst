@@ -163,7 +163,7 @@ delay cells, routed                   523                    743
 cells added before routing            4,300                  5,049
 setup at ss, ECO input                +0.654 ns              +0.552 ns
 hold at ss / ff                       +0.497 / +0.097 ns     +0.524 / +0.103 ns
-worst clock pin slew, tt cells        130.5 ps               149.0 ps
+worst register clock slew, typical    122.5 ps               141.0 ps
 router violations                     0                      0
 ====================================  =====================  =====================
 
@@ -171,8 +171,8 @@ The mean arrival falls by 0.06 ns and the latest by 0.15 ns, so the spread
 over the block falls by 0.16 ns and with it the skew that OCV works on. The
 tree has 1,309 clock cells fewer, but hold repair adds 843 hold cells more.
 The slew figure is the worst register clock pin with the typical cells on
-the flow's slow extraction. The same measure gave 130.5 ps on run 22, whose
-sign-off figure at typical is 118.6 ps, so about 135 ps is expected at
+the flow's extraction with the kit's nominal rules. It gave 122.5 ps on run
+22, whose sign-off figure is 118.6 ps, so about 137 ps is expected at
 sign-off against the 150 ps limit. The insertion delay stays near 5 ns,
 because the trunk's long wires from the west entry and the gated branches
 remain.
