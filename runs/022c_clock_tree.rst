@@ -61,7 +61,7 @@ The deepest unpadded branch ends at a gated register at 5.53 ns (late edge):
 ::
 
     clk (in)                       0.165
-    clkbuf_0_clk      clkbuf_16    0.689   224 fF, the wire from the west entry
+    clkbuf_0_clk      clkbuf_16    0.689   224 fF of wire to the first branch
     ... 7 stages ...
     clkbuf_8_10__f    clkbuf_16    3.649
     clkbuf_leaf_13    clkbuf_2     4.032
@@ -75,9 +75,8 @@ Each gate's 68 or so registers sit three levels below it in clusters of 12,
 and the tree builder reports 1.37 ns between a gate's clock pin and the last
 register. The first seven stages of the trunk take 2.8 ns on loads of up to
 330 fF, long met3 and met4 wires that even the strongest clock cell drives
-slowly. The top 36 trunk
-nets already carry the tree builder's spacing rule (0.705 um on met3, 1.24 um
-on met4, at the default width of 0.3 um).
+slowly. The top 36 trunk nets already carry the tree builder's spacing rule
+(0.705 um on met3, 1.24 um on met4, at the default width of 0.3 um).
 
 The latest register (5.671 ns, late edge) lies behind two clkbuf_1 and a
 clkdlybuf4s25_1 of 0.95 ns on a net that also feeds four SRAM clock buffers,
