@@ -181,5 +181,6 @@ Not checked
 
 Sign-off was not run on run 22c, so its insertion delay, port skew, clock
 slew at typical and power are the flow's figures and not sign-off's. The
-equivalence check, the bench on the netlist and the stage drift were not
+final netlist was proved equal to the RTL with ``scan_en`` and ``test_mode``
+at 0. The netlist simulations, the shift mode and the stage drift were not
 run. The SRAM clock buffers are still hung on the tree after it is balanced.
