@@ -205,3 +205,11 @@ BUDGET_DB ?= $(ROUTE_DIR)/htt_tunnel.odb
 channel_budget:
 	BUDGET_DB=$(BUDGET_DB) BUDGET_REPORT=build/channel_budget.txt $(PNR_RUN) scripts/channel_budget.tcl \
 	    2>&1 | tee build/channel_budget.log
+
+# Signal nets on each macro face and ports by die edge, on any stage's database
+FACES_DB ?= $(ROUTE_DIR)/htt_tunnel.odb
+
+.PHONY: macro_faces
+macro_faces:
+	FACES_DB=$(FACES_DB) FACES_REPORT=build/macro_faces.txt $(PNR_RUN) scripts/macro_faces.tcl \
+	    2>&1 | tee build/macro_faces.log
