@@ -23,9 +23,10 @@ CONGESTION_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit
 # ------------------------------------------------------------------------------
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/done
-$(FLOORPLAN_DIR)/inputs.sha: STAGE_COMMAND = $(PNR_RUN) flow/floorplan.tcl $(shell $(PNR_VERSION))
+$(FLOORPLAN_DIR)/inputs.sha: STAGE_COMMAND = $(PNR_RUN) flow/floorplan.tcl $(shell $(PNR_VERSION))$(if $(MACRO_ARRANGEMENT), MACRO_ARRANGEMENT=$(MACRO_ARRANGEMENT))
 $(FLOORPLAN_DIR)/inputs.sha: STAGE_INPUTS = $(SETUP_DIR)/inputs.sha $(SYNTH_DIR)/htt_tunnel.v \
-    flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+    flow/settings.tcl flow/floorplan.tcl flow/macros_rows.tcl flow/macros_edges.tcl \
+    flow/scan_swap.tcl flow/pdn.tcl
 
 $(FLOORPLAN_DIR)/htt_tunnel.odb: $(FLOORPLAN_DIR)/inputs.sha
 	rm -f $@ $(FLOORPLAN_DIR)/htt_tunnel.def

@@ -23,14 +23,15 @@ set block [ord::get_db_block]
 set scan_enable_net [get_nets [[[$block findBTerm scan_en] getNet] getName]]
 set_dont_touch $scan_enable_net
 
-# Wires from logic beside or above the south macro row cross the macro rows
-# through the channels, which then overflow. A hard blockage keeps global
-# placement below the lower halo edge of that row. The cells beside the
-# macros are moved there afterwards, and the blockage is lifted before
-# repair and legalization. With channel shares, one for each macro row from
+# With the macros in rows, wires from logic beside or above the south macro
+# row cross the macro rows through the channels, which then overflow. A hard
+# blockage keeps global placement below the lower halo edge of that row.
+# The cells beside the macros are moved there afterwards, and the blockage
+# is lifted before repair and legalization. With channel shares, one for each macro row from
 # the south, stripes of blockage across the rows leave that share of the
 # channels' rows to global placement instead, so that the channels fill
-# less densely than the band.
+# less densely than the band. Along the edges the channels open sideways
+# into the core, and global placement is left free.
 set south_row_bottom [[$block getCoreArea] yMax]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -40,9 +41,9 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set band_top [expr {$south_row_bottom - [ord::microns_to_dbu $macro_halo]}]
 set placement_blockages {}
-if {$channel_share == 0} {
+if {$macro_arrangement eq "rows" && $channel_share == 0} {
     lappend placement_blockages [odb::dbBlockage_create $block [$core xMin] $band_top [$core xMax] [$core yMax]]
-} else {
+} elseif {$macro_arrangement eq "rows"} {
     # Lower edges of the macro rows' halos, from the south
     set row_bottoms {}
     foreach inst [$block getInsts] {

@@ -141,39 +141,61 @@ proc set_wire_values {} {
 # Floorplan
 # =============================================================================
 
-# Outline in microns. All logic but the cells beside the macros is placed
-# below the south macro row, and the height gives that band the area it
-# needs to route (1.46:1 at about 44% utilization).
-set die_width      2912.0
-set die_height     [setting_from_env DIE_HEIGHT 2000.0]
+# Macro arrangement: "rows" stands the macros in three rows across the north
+# over one logic band (run 22), "edges" along the west, north and east edges
+# around one logic core on a turned outline.
+set macro_arrangement [setting_from_env MACRO_ARRANGEMENT rows]
+if {$macro_arrangement ni {rows edges}} {
+    error "MACRO_ARRANGEMENT is $macro_arrangement, not rows or edges"
+}
+
+# Outline in microns. In rows, all logic but the cells beside the macros is
+# placed below the south macro row, and the height gives that band the area
+# it needs to route (1.46:1 at about 44% utilization). In edges the outline
+# stands 1.6:1 on its short side, so the west and east edges take a buffer
+# each.
+if {$macro_arrangement eq "rows"} {
+    set die_width  2912.0
+    set die_height [setting_from_env DIE_HEIGHT 2000.0]
+} else {
+    set die_width  1824.0
+    set die_height [setting_from_env DIE_HEIGHT 2912.0]
+}
 set core_margin    5.0
 set site           unithd
 
-# Macros as buffer.index, columns from the west and rows from the north
-set macro_columns {
-    {a.0   a.1   a.2 }
-    {a.3   b.3   br.3}
-    {br.0  br.1  br.2}
-    {b.0   b.1   b.2 }
-}
 set macro_halo     10.0
 set macro_channel  40.0
-
-# Gaps between neighbouring macro columns from the west, macro edge to
-# macro edge, in microns. The last gap takes the width that is left. The
-# second is the widest because it carries the write faces of the mixed and
-# bridge columns.
-set column_gaps    {90.6 120.0}
 
 # Top edges sit 0.8 um above a multiple of the router's 6.9 um grid cell,
 # an offset that has routed on sky130 where others overflowed.
 set macro_top_step    6.9
 set macro_top_offset  0.8
 
-# Soft blockages over the lower end of each vertical channel, where wires
-# between the south band and the macros fan out
+# Rows: macros as buffer.index, columns from the west and rows from the north
+set macro_columns {
+    {a.0   a.1   a.2 }
+    {a.3   b.3   br.3}
+    {br.0  br.1  br.2}
+    {b.0   b.1   b.2 }
+}
+
+# Rows: gaps between neighbouring macro columns from the west, macro edge
+# to macro edge, in microns. The last gap takes the width that is left. The
+# second is the widest because it carries the write faces of the mixed and
+# bridge columns.
+set column_gaps    {90.6 120.0}
+
+# Rows: soft blockages over the lower end of each vertical channel, where
+# wires between the south band and the macros fan out
 set mouth_height   120.0
 set mouth_depth    20.0
+
+# Edges: the north row from the west, the side columns from the north. Each
+# macro is flush with the core edge it stands on.
+set north_row      {br.0 br.1 br.2}
+set west_column    {a.0 a.1 a.2 a.3}
+set east_column    {b.0 b.1 b.2 b.3 br.3}
 
 # Taps
 set tap_distance   14.0
