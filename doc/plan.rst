@@ -521,6 +521,163 @@ does not route at 1,824 um, and the 2,000 um outline of section 9.1 stays.
 The outline goal, the aspect ratio and the utilization stay open, with runs
 7, 17 and 18 as the attempts at 1.6:1.
 
+9.8 Macros along the edges
+--------------------------
+
+The fourth outline attempt changes the arrangement itself. The outline is
+turned to 1,824 x 2,912 um (5.31 mm2, 1.6:1 on its short side), A's buffer
+stands in a column along the west edge, B's along the east edge and three
+of the bridge's macros in a row along the north edge. The bridge's fourth
+macro stands at the foot of B's column. Every macro is one deep, and the
+channels between stacked macros open sideways into one logic core. That
+core is a spine 428 um wide between the columns and a band across the south,
+and no wire to a macro crosses another macro.
+
+The budget counts the signal nets on each macro face of run 22's routed
+database (``make macro_faces``). Faces are named by the macro's own LEF.
+The following table gives them.
+
+==========  ==========================  =====  ====  ==================  ==================
+macro       face                        nets   pins  layer               signals
+==========  ==========================  =====  ====  ==================  ==================
+512x32      south (write)               40     72    met4                din0, wmask0, addr
+512x32      north (read)                35     35    met4                dout1, addr1, clk1
+512x32      west (port 0 control)       10     10    met3                csb0, web0, addr0
+512x32      east (port 1 control)       6      6     met3                csb1, addr1
+256x32      south (write)               42     74    met4                din0, wmask0, addr
+256x32      north (read)                34     34    met4                dout1, addr1, clk1
+256x32      west (port 0 control)       9      9     met3                csb0, web0, addr0
+256x32      east (port 1 control)       4      4     met3                csb1, addr1
+==========  ==========================  =====  ====  ==================  ==================
+
+``dout0`` has no load, so the write face has fewer nets than pins. The block
+has 798 stream ports on the south edge and 119 ports on the west edge.
+
+A channel between stacked macros carries its nets across, on met1 and met3.
+At the global router's shares (0.55 and 0.9 of the tracks) and with the met1
+rails taken off, that is about 2.5 tracks a micron. A vertical gap carries
+about 2.4 tracks a micron on met2 and met4, less the straps. A channel is
+20 um of halo and 40 um of rows, and with the row allowance and the 6.9 um
+step of the top edges it comes to 64.8 to 69.4 um from macro to macro.
+
+9.8.1 Candidates
+~~~~~~~~~~~~~~~~
+
+The following table compares the candidates with every macro one deep.
+
+=========================  ===============  ====================================  ======
+candidate                  outline um       one-deep fit                          result
+=========================  ===============  ====================================  ======
+(a) edges                  2,912 x 1,824    a column of four needs 1,876 um,      no
+                                            1,295 um lie under the north row
+(b) column per buffer      2,912 x 1,824    three columns of four need 1,932 um   no
+                                            of 1,814
+(b) column per buffer      1,824 x 2,912    683 + 480 + 683 um and two gaps       no
+                                            need 1,966 um of 1,814
+(c) edges, turned          1,824 x 2,912    west 1,876 and east 2,340 um of       yes
+                                            2,383, north 1,439 um of 1,814
+=========================  ===============  ====================================  ======
+
+On the 2,912 um wide outline, the west and east edges hold two macros each
+below a north row of the four bridge macros and one 512x32, so three of the
+twelve would stand two deep in front of a column macro. Candidate (b) fits
+in neither direction, and its gaps between columns would carry every face net
+of both neighbours (about 600), which needs gaps about 270 um wide and brings
+back the crossings of section 9.6. Candidate (c) is taken.
+
+9.8.2 Channels
+~~~~~~~~~~~~~~
+
+The following table gives the nets that leave each channel of candidate (c)
+for the core, against its tracks. The side faces facing the core (10 or 9
+nets) open straight into it.
+
+============================  =============  ====  ========  ======  =====
+channel                       faces          nets  rows um   tracks  usage
+============================  =============  ====  ========  ======  =====
+north edge                    3 read         102   46.5      383     14%
+                                                   (gaps)    a gap
+north row, A.0 (west end)     2 write        82    44.8      112     73%
+north row, B.0 (east end)     2 write        82    44.8      112     73%
+A.0 / A.1, B.0 / B.1          2 read         70    46.5      116     60%
+A.1 / A.2, B.1 / B.2          2 write        80    46.5      116     69%
+A.2 / A.3, B.2 / B.3          2 read         70    46.5      116     60%
+B.3 / br.3                    2 write        82    46.5      116     71%
+============================  =============  ====  ========  ======  =====
+
+The north edge channel leaves through the two gaps of 187 um between the
+north row's macros, about 51 nets each. A.3's write face and br.3's read face
+look straight into the core. Each column macro has its port 1 control face
+(6 or 4 pins) on the die edge, flush with the core, and those nets reach a
+channel through the 5 um core margin.
+
+The spine carries the nets between the south band and the upper macros. At
+its mid-height it has about 980 vertical tracks at the router's shares, less
+the straps. The macros above that height (A.0, A.1, B.0, B.1 and the north
+row) have about 520 distinct nets to the logic, 53% of the tracks before the
+logic's own nets. This is the figure that the first global route must
+confirm.
+
+9.8.3 Core and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core outside the macros and their halos is 2.026 mm2, counted on the
+floorplan at 1 um. The following table gives its parts.
+
+==============================  =======
+region                          mm2
+==============================  =======
+logic core (spine and band)     1.689
+column channels                 0.227
+north edge channel              0.089
+strip below br.3                0.021
+==============================  =======
+
+Run 22's logic, 1.239 mm2 of routed cells outside the cells beside the
+macros, would hold 73.4% of the logic core alone, against the 78.9% at which
+run 22's band routed clean. With the column channels at half that density
+it falls to 67%. Run 22's placed cells (1.123 mm2) give 55.4% utilization at
+placement and 62.6% after routing, and the aspect ratio is 1.596.
+
+9.8.4 Macros and pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The following table gives each macro's lower-left corner and orientation.
+Top edges lie 0.8 um above a multiple of 6.9 um.
+
+======  ==================  ===========  ==========  =============================
+macro   lower left um       orientation  top um      faces
+======  ==================  ===========  ==========  =============================
+br.0    5.06, 2,453.00      MY           2,850.50    read up, port 1 control west
+br.1    672.06, 2,453.00    R0           2,850.50    read up
+br.2    1,339.06, 2,453.00  R0           2,850.50    read up, port 1 control east
+A.0     5.06, 1,971.66      R180         2,388.20    write up
+A.1     5.06, 1,488.66      MY           1,905.20    write down
+A.2     5.06, 1,005.66      R180         1,422.20    write up
+A.3     5.06, 522.66        MY           939.20      write down
+B.0     1,135.74, 1,971.66  MX           2,388.20    write up
+B.1     1,135.74, 1,488.66  R0           1,905.20    write down
+B.2     1,135.74, 1,005.66  MX           1,422.20    write up
+B.3     1,135.74, 522.66    R0           939.20      write down
+br.3    1,339.06, 58.70     MX           456.20      write up
+======  ==================  ===========  ==========  =============================
+
+The following table gives the pin fields.
+
+===========  ==========================  =====  =====  ===========
+edge         span um                     pins   layer  pitch um
+===========  ==========================  =====  =====  ===========
+south        65.06 to 1,329.06           798    met2   1.38
+west         60 to 512.66                119    met3   3.40
+===========  ==========================  =====  =====  ===========
+
+The south field stops at br.3's halo, so no port wire passes under a macro.
+It holds the six ports in the hub's order in slots of 210.7 um, bit 0
+westmost. The west ports lie below A's column.
+
+Run 22's arrangement stays the default (``MACRO_ARRANGEMENT=rows``), and
+``MACRO_ARRANGEMENT=edges`` builds this one, until runs decide.
+
 10. Test
 ========
 
