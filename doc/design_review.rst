@@ -186,3 +186,88 @@ R20  low       The soft blockages at the lower ends of the   Not changed: liftin
 R21  low       The plan gave 3.39 mm2 for the macros with    Corrected to 3.29 mm2; 2,912 x 1,824 um gives   Floorplan check on run 17: 58.0% with
                their halos; the LEF sizes give 3.29 mm2.     55.2% with the 1.09 mm2 of run 14's cells.      run 17's placed cells.
 ===  ========  ============================================  ==============================================  =========================================
+
+5. Review of the macros along the edges
+=======================================
+
+The fourth outline attempt (plan, section 9.8) was read against the
+requirements and the plan before its first placement. Its figures were
+recomputed from the macro and technology LEFs, the power grid and the
+router's layer shares, on the floorplan of the arrangement and on run 22's
+floorplan, routed layout and sign-off. The following table gives the
+findings.
+
+===  ========  ============================================  ==============================================  =========================================
+no.  severity  failing case                                  fix                                             test or run
+===  ========  ============================================  ==============================================  =========================================
+R22  high      Every data net of a macro face that opens     None within the outline. The spine's foot is    To be covered by the first global route
+               into the spine or its channels passes the     the binding cut, against 49% in run 22's        of the arrangement, with the crossings
+               spine between A.3 and B.3, because its other  busiest macro row and the overflows of runs 17  counted at the cut between A.3 and B.3.
+               end is a port register at the south edge.     and 18, where logic was placed beside
+               These are 640 data bits, and 700 distinct     crossings of that share. At 60% the spine
+               signal nets with the addresses and controls   would need about 100 um more, a die 1,924 um
+               (clocks aside). Between the halos the spine   wide (5.60 mm2), over the goal.
+               has 946 vertical tracks at the router's
+               shares less the met4 straps (989 from macro
+               to macro), so these nets alone take 74%. The
+               plan counts only the 509 nets above
+               mid-height (53%).
+R23  high      The logic core of 1.689 mm2 includes the two  The plan gives 1.497 mm2 and 82.8%. At 78.9%    To be covered by the first global
+               gaps between the north-row macros (0.140      at least 0.06 mm2 of cells must go into the     placement and global route of the
+               mm2) and the ends of the channel below the    channels and gaps, which raised the crossings   arrangement.
+               north row (0.062 mm2), whose tracks the       in runs 17 and 18 (R17), and the logic fills
+               channel table already gives to face nets at   the spine to its top (R24).
+               73%. The band west of br.3 (0.672 mm2) and
+               the spine (0.825 mm2) make 1.497 mm2, which
+               run 22's 1.239 mm2 of logic fills to 82.8%,
+               above the 78.9% at which run 22's band
+               routed.
+R24  medium    The band west of br.3 holds 0.53 mm2 of       Placed timing decides. A crossing register      To be covered by the first placement of
+               cells at 78.9%, so at least 0.71 mm2 lies in  would spend one of the two spare cycles of      the arrangement, with placed timing at
+               the 428 um spine or beyond it, which fills    forwarding latency and needs the grant timing   the queue endpoints.
+               the spine to its top, 2.4 mm from the ports.  of R1 reviewed again.
+               Most of it is the three queues (0.61 mm2 of
+               cells in run 22). Their paths to the receive
+               and transmit units at the south edge
+               lengthen by up to 2 mm. The queues' worst
+               endpoints had 1.49 ns of slack at sign-off
+               in run 22 (``u_q_br.header_entry[1]``), with
+               every queue in the band beside its ports,
+               and the plan gives no budget for them.
+R25  high      Eleven faces stand on the core edge with no   None that keeps the outline. A 50 um channel    Floorplan check on the arrangement's
+               rows (A.0 to A.3 west, B.0 to B.3 east, br.0  on the outer faces takes 100 um from the spine  floorplan: ``macro_channels`` fails on 11
+               west, br.2 and br.3 east), against the rule   (R22) or widens the die to about 1,924 um       faces. The driver reach is to be covered
+               of section 9.2 that every face has 40 um of   (5.60 mm2). Otherwise the floorplan check must  by the first placement
+               rows. Their port 1 address pins have no row   exempt these faces with a written reason, and   (``sram_drivers``).
+               within the 50 um driver reach: 49 of the 700  each such pin must meet the constraints'
+               macro inputs, farthest 108.5 um               transition limit from 79 to 109 um away
+               (``u_buf_a.u_sram_1`` ``addr1[2]``). On run   through the 5 um core margin.
+               22's floorplan the farthest is 12.6 um.
+R26  low       br.1 and br.2 both stand in R0, so the gap    br.2 stays in R0, because MY would put its      Floorplan check on the arrangement's
+               between them faces br.1's port 1 control      port 0 control face (``csb0``, ``web0`` and     floorplan: ``macro_orient``, 1 fault.
+               face (4 nets) and br.2's port 0 control face  seven address bits) on the die edge in place
+               (9 nets), and ``macro_orient`` fails.         of four pins. The plan and the check take the
+               Section 9.2 requires neighbours to            north-row gaps as an exception, since each is
+               alternate.                                    187 um wide and holds both faces.
+R27  medium    The floorplan check and the runs table take   The plan defines the ratio as the long side     Floorplan check on the arrangement's
+               the aspect ratio as width over height,        over the short side, and the check follows it.  floorplan: ``aspect`` 0.626:1,
+               which gives 0.626:1, and ``aspect`` fails.    If the arrangement is adopted, the integration  ``pin_sides`` and ``pin_order`` pass.
+               The turned outline also gives the hub a       notes give the new edge and pitch, which the
+               south edge of 1,824 um in place of 2,912 um   chip's hub must match.
+               and halves the stream pin pitch to 1.38 um
+               (3 met2 tracks), where the integration notes
+               give 2,912 um and 2.76 um.
+R28  low       The core outside the macros and their halos   The plan takes the floorplan check's figure.    Floorplan check on the arrangement's
+               is 2.016 mm2, not 2.026 mm2, so run 22's                                                      floorplan: 2.016 mm2.
+               cells give 55.7% at placement and 62.9%
+               after routing, not 55.4% and 62.6%.
+R29  low       Section 8.3 gives about 3.5 mm for the        The plan gives the new lengths. Run 22's worst  To be covered by the first placement of
+               longest SRAM crossing. In run 22 it is        slacks at the ``tx_data`` registers (2.11 ns)   the arrangement, with placed timing at
+               already 4.09 mm (b.0's read face to           and at the macro inputs (2.61 ns) leave room    ``tx_data`` and the macro inputs.
+               ``a_tx``), and in this arrangement 4.36 mm    for about 0.3 mm more.
+               (br.2's read face through its gap and the
+               spine to ``a_tx``). The longest write grows
+               from 3.36 mm (``b_rx`` to b.3) to 3.61 mm
+               (``a_rx`` to A.0, out to the spine and
+               back).
+===  ========  ============================================  ==============================================  =========================================
