@@ -23,9 +23,10 @@ CONGESTION_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit
 # ------------------------------------------------------------------------------
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/done
-$(FLOORPLAN_DIR)/inputs.sha: STAGE_COMMAND = $(PNR_RUN) flow/floorplan.tcl $(shell $(PNR_VERSION))
+$(FLOORPLAN_DIR)/inputs.sha: STAGE_COMMAND = $(PNR_RUN) flow/floorplan.tcl $(shell $(PNR_VERSION))$(if $(MACRO_ARRANGEMENT), MACRO_ARRANGEMENT=$(MACRO_ARRANGEMENT))
 $(FLOORPLAN_DIR)/inputs.sha: STAGE_INPUTS = $(SETUP_DIR)/inputs.sha $(SYNTH_DIR)/htt_tunnel.v \
-    flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+    flow/settings.tcl flow/floorplan.tcl flow/macros_rows.tcl flow/macros_edges.tcl \
+    flow/scan_swap.tcl flow/pdn.tcl
 
 $(FLOORPLAN_DIR)/htt_tunnel.odb: $(FLOORPLAN_DIR)/inputs.sha
 	rm -f $@ $(FLOORPLAN_DIR)/htt_tunnel.def
@@ -224,3 +225,11 @@ BUDGET_DB ?= $(ROUTE_DIR)/htt_tunnel.odb
 channel_budget:
 	BUDGET_DB=$(BUDGET_DB) BUDGET_REPORT=build/channel_budget.txt $(PNR_RUN) scripts/channel_budget.tcl \
 	    2>&1 | tee build/channel_budget.log
+
+# Signal nets on each macro face and ports by die edge, on any stage's database
+FACES_DB ?= $(ROUTE_DIR)/htt_tunnel.odb
+
+.PHONY: macro_faces
+macro_faces:
+	FACES_DB=$(FACES_DB) FACES_REPORT=build/macro_faces.txt $(PNR_RUN) scripts/macro_faces.tcl \
+	    2>&1 | tee build/macro_faces.log
