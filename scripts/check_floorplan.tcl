@@ -33,6 +33,11 @@ set south_order         {a_rx_ a_tx_ br_in_ br_out_ b_tx_ b_rx_}
 set west_prefixes       {clk pclk rst_n presetn apb_ scan_en test_mode scan_in scan_out}
 set macro_orients       {R0 MX MY R180}
 
+# Along the edges the outline stands on its short side, and a macro face
+# toward the core edge, which has no channel, stands at least a halo off it
+set min_edge_gap        10.0
+set port_run            100.0
+
 # =============================================================================
 # Open items
 # =============================================================================
@@ -206,6 +211,9 @@ run_check outline {
 
 run_check aspect {
     set aspect [expr {double([$die dx]) / [$die dy]}]
+    if {$macro_arrangement eq "edges"} {
+        set aspect [expr {max($aspect, 1.0 / $aspect)}]
+    }
     result [expr {abs($aspect - $target_aspect) <= $aspect_slack}] aspect \
         [format "%.3f:1, %.1f %% from the target (target %.2f:1 +/- %.2f)" \
              $aspect [expr {100.0 * ($aspect - $target_aspect) / $target_aspect}] $target_aspect $aspect_slack]
@@ -328,6 +336,51 @@ run_check pin_order {
         "south groups [join $south_order { }] from the west, bit 0 westmost; [llength $faults] faults [lrange $faults 0 2]"
 }
 
+# Along the edges the macros stand near the port fields, so each port must
+# have a clear run straight into the core, and no port wire passes under a
+# macro or its halo
+if {$macro_arrangement eq "edges"} {
+    run_check port_clearance {
+        set dbu [$block getDefUnits]
+        set run [expr {round($port_run * $dbu)}]
+        set halo_dbu [expr {round($min_halo * $dbu)}]
+        set blocked {}
+        set counted 0
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach pin [$bterm getBPins] {
+                incr counted
+                lassign [centre [$pin getBBox]] x y
+                set edges [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+                               south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+                set edge [lindex [lsort -stride 2 -index 1 -integer $edges] 0]
+                foreach macro $macros {
+                    set box [$macro getBBox]
+                    set x1 [expr {[$box xMin] - $halo_dbu}]
+                    set x2 [expr {[$box xMax] + $halo_dbu}]
+                    set y1 [expr {[$box yMin] - $halo_dbu}]
+                    set y2 [expr {[$box yMax] + $halo_dbu}]
+                    set hit [switch $edge {
+                        south {expr {$x > $x1 && $x < $x2 && $y1 < [$die yMin] + $run}}
+                        north {expr {$x > $x1 && $x < $x2 && $y2 > [$die yMax] - $run}}
+                        west  {expr {$y > $y1 && $y < $y2 && $x1 < [$die xMin] + $run}}
+                        east  {expr {$y > $y1 && $y < $y2 && $x2 > [$die xMax] - $run}}
+                    }]
+                    if {$hit} {
+                        lappend blocked "[$bterm getName] by [$macro getName]"
+                        break
+                    }
+                }
+            }
+        }
+        result [expr {[llength $blocked] == 0 && $counted > 0}] port_clearance \
+            [format "%d port pins with %.0f um clear of macros and halos straight into the core; %d blocked %s" \
+                 $counted $port_run [llength $blocked] [lrange $blocked 0 1]]
+    }
+}
+
 # =============================================================================
 # Macros
 # =============================================================================
@@ -358,31 +411,68 @@ run_check macro_orient {
                 set north $other
             }
         }
-        if {$east ne "" && ([$east getOrient] in {MY R180}) == ($orient in {MY R180})} {
+        # Along the edges only stacked macros share a channel, and the
+        # faces across it are of one kind, read or write
+        if {$macro_arrangement eq "rows" && $east ne ""
+            && ([$east getOrient] in {MY R180}) == ($orient in {MY R180})} {
             lappend faults "[$macro getName] and [$east getName] share no face"
         }
         if {$north ne "" && ([$north getOrient] in {MX R180}) == ($orient in {MX R180})} {
             lappend faults "[$macro getName] and [$north getName] share no face"
         }
     }
+
+    # The north row's read faces look up into the channel along the north edge
+    set rule "neighbours alternating"
+    if {$macro_arrangement eq "edges"} {
+        set rule "stacked macros facing like faces, the north row reading up"
+        set top [tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] yMax}]]
+        foreach macro $macros {
+            if {[[$macro getBBox] yMax] == $top && [$macro getOrient] ni {R0 MY}} {
+                lappend faults "[$macro getName] in the north row reads down"
+            }
+        }
+    }
     result [expr {[llength $faults] == 0 && [llength $macros] > 0}] macro_orient \
-        "[llength $macros] macros in $macro_orients, neighbours alternating; [llength $faults] faults [lrange $faults 0 1]"
+        "[llength $macros] macros in $macro_orients, $rule; [llength $faults] faults [lrange $faults 0 1]"
+}
+
+# Face of the macro's own LEF that an orientation turns to a side of the die
+proc lef_face {orient side} {
+    set turned [dict create R0 {} MY {west east east west} MX {south north north south} \
+                    R180 {west east east west south north north south}]
+    set swap [dict get $turned $orient]
+    return [expr {[dict exists $swap $side] ? [dict get $swap $side] : $side}]
+}
+
+# Gap from a macro face to the core edge on the same side
+proc edge_gap {box side} {
+    set core [[ord::get_db_block] getCoreArea]
+    switch $side {
+        west  {return [expr {[$box xMin] - [$core xMin]}]}
+        east  {return [expr {[$core xMax] - [$box xMax]}]}
+        south {return [expr {[$box yMin] - [$core yMin]}]}
+        north {return [expr {[$core yMax] - [$box yMax]}]}
+    }
 }
 
 # Each face needs rows over its whole length and the channel width, and a
 # gap to the die edge. Rows start on whole sites and rows, so the channel
-# may begin up to one row beyond the halo.
+# may begin up to one row beyond the halo. Along the edges a face too near
+# the core edge for a channel must be the port 1 control face (east in the
+# macro's LEF), at least the edge gap off the core edge.
 run_check macro_channels {
     set faults {}
     set narrowest ""
+    set edge_faces 0
     set dbu [$block getDefUnits]
     set halo_dbu [expr {round($min_halo * $dbu)}]
     set channel_dbu [expr {round($min_channel * $dbu)}]
     set rows [lmap row [$block getRows] {$row getBBox}]
     foreach macro $macros {
         set box [$macro getBBox]
-        if {[$box xMin] <= [$die xMin] || [$box yMin] <= [$die yMin]
-            || [$box xMax] >= [$die xMax] || [$box yMax] >= [$die yMax]} {
+        if {$macro_arrangement eq "rows" && ([$box xMin] <= [$die xMin] || [$box yMin] <= [$die yMin]
+            || [$box xMax] >= [$die xMax] || [$box yMax] >= [$die yMax])} {
             lappend faults "[$macro getName] flush with the die edge"
         }
         set inner [expr {$halo_dbu + $channel_dbu + round($row_allowance * $dbu)}]
@@ -392,6 +482,16 @@ run_check macro_channels {
             south [$box xMin] [expr {[$box yMin] - $inner}] [$box xMax] [expr {[$box yMin] - $halo_dbu}] [$box getDX] \
             north [$box xMin] [expr {[$box yMax] + $halo_dbu}] [$box xMax] [expr {[$box yMax] + $inner}] [$box getDX]]
         foreach {face x1 y1 x2 y2 length} $strips {
+            if {$macro_arrangement eq "edges" && [edge_gap $box $face] < $inner} {
+                incr edge_faces
+                set gap [um [edge_gap $box $face]]
+                if {[lef_face [$macro getOrient] $face] ne "east"} {
+                    lappend faults "[$macro getName] [lef_face [$macro getOrient] $face] face toward the $face edge"
+                } elseif {$gap < $min_edge_gap - 0.005} {
+                    lappend faults [format "%s %s face %.2f um off the core edge" [$macro getName] $face $gap]
+                }
+                continue
+            }
             set covered 0.0
             foreach row $rows {
                 set covered [expr {$covered + double([overlap $x1 $x2 [$row xMin] [$row xMax]])
@@ -407,9 +507,14 @@ run_check macro_channels {
             }
         }
     }
+    set scope "every face"
+    if {$macro_arrangement eq "edges"} {
+        set scope [format "every face but %d port 1 control faces at least %.0f um off the core edge" \
+                       $edge_faces $min_edge_gap]
+    }
     result [expr {[llength $faults] == 0 && [llength $macros] > 0}] macro_channels \
-        [format "rows %.0f um deep beyond a %.0f um halo on every face; least %.2f um (%s); %d faults %s" \
-             $min_channel $min_halo [lindex $narrowest 0] [lindex $narrowest 1] \
+        [format "rows %.0f um deep beyond a %.0f um halo on %s; least %.2f um (%s); %d faults %s" \
+             $min_channel $min_halo $scope [lindex $narrowest 0] [lindex $narrowest 1] \
              [llength $faults] [lrange $faults 0 1]]
 }
 
@@ -430,12 +535,34 @@ run_check macro_halos {
         "[llength $intruders] cells within $min_halo um of a macro [lrange $intruders 0 2]"
 }
 
+# Along the edges nothing stands beside a face toward the core edge, so a
+# pin there is reached from the nearer end of that face
+proc edge_face_run {macro iterm} {
+    if {$::macro_arrangement ne "edges"} {
+        return 0
+    }
+    set box [$macro getBBox]
+    lassign [centre [$iterm getBBox]] x y
+    set gaps [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+                  south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+    set face [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    set dbu [[ord::get_db_block] getDefUnits]
+    if {[edge_gap $box $face] >= round(($::min_halo + $::min_channel + $::row_allowance) * $dbu)} {
+        return 0
+    }
+    if {$face in {west east}} {
+        return [um [expr {min($y - [$box yMin], [$box yMax] - $y)}]]
+    }
+    return [um [expr {min($x - [$box xMin], [$box xMax] - $x)}]]
+}
+
 run_check sram_drivers {
     set worst 0.0
     set worst_pin ""
     set faults 0
     set checked 0
     set clock_pins 0
+    set edge_pins 0
     foreach macro $macros {
         set clock_names {}
         foreach lib_pin [get_lib_pins [[$macro getMaster] getName]/*] {
@@ -463,6 +590,11 @@ run_check sram_drivers {
             lassign [centre [$iterm getBBox]] x y
             lassign [centre [$driver getBBox]] driver_x driver_y
             set distance [um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+            set run [edge_face_run $macro $iterm]
+            if {$run > 0} {
+                incr edge_pins
+                set distance [expr {max(0.0, $distance - $run)}]
+            }
             incr checked
             if {$distance > $max_sram_reach} {
                 incr faults
@@ -474,8 +606,10 @@ run_check sram_drivers {
         }
     }
     result [expr {$faults == 0 && $checked > 0}] sram_drivers \
-        [format "%d macro inputs, %d beyond %.0f um; farthest %s um (%s); %d clock pins left to the clock tree" \
-             $checked $faults $max_sram_reach $worst $worst_pin $clock_pins]
+        [format "%d macro inputs, %d beyond %.0f um%s; farthest %s um (%s); %d clock pins left to the clock tree" \
+             $checked $faults $max_sram_reach \
+             [expr {$edge_pins ? " ($edge_pins on faces toward the core edge, from the face's nearer end)" : ""}] \
+             $worst $worst_pin $clock_pins]
 }
 
 # Every read data bit is captured by a register beside its pin. The search
