@@ -43,13 +43,14 @@ proc place_at {inst x y orient} {
 # =============================================================================
 
 # Read faces up to a channel along the north edge, write faces down. The
-# end macros are flush with the core's west and east edges, each with its
-# port 1 control face outward, and the gaps between are equal.
+# end macros stand the edge gap off the core's west and east edges, each
+# with its port 1 control face outward, and the gaps between are equal.
+set edge_gap [dbu $macro_edge_gap]
 set widths [lmap key $north_row {[[dict get $macros $key] getMaster] getWidth}]
-set gap [expr {($core_ux - $core_lx - [tcl::mathop::+ {*}$widths]) / ([llength $north_row] - 1)}]
+set gap [expr {($core_ux - $core_lx - 2 * $edge_gap - [tcl::mathop::+ {*}$widths]) / ([llength $north_row] - 1)}]
 set north_top [top_on_step [expr {$core_uy - $halo - $channel - $row_height}]]
 set north_bottom $north_top
-set x $core_lx
+set x [on_site [expr {$core_lx + $edge_gap + $site_width - 1}]]
 foreach key $north_row width $widths {
     set inst [dict get $macros $key]
     set height [[$inst getMaster] getHeight]
@@ -65,7 +66,7 @@ foreach key $north_row width $widths {
 
 # A column hangs from a channel under the north row. Neighbours face each
 # other with like faces, the top macro's write face up, and the port 1
-# control face lies on the die edge, where only its few pins need a way
+# control face lies toward the die edge, where only its few pins need a way
 # round. Returns the lowest bottom edge.
 proc stack_column {keys side limit} {
     set index 0
@@ -75,10 +76,10 @@ proc stack_column {keys side limit} {
         set top [top_on_step $limit]
         set y [expr {$top - [$master getHeight]}]
         if {$side eq "west"} {
-            set x $::core_lx
+            set x [on_site [expr {$::core_lx + $::edge_gap + $::site_width - 1}]]
             set orient [lindex {R180 MY} [expr {$index % 2}]]
         } else {
-            set x [on_site [expr {$::core_ux - [$master getWidth]}]]
+            set x [on_site [expr {$::core_ux - $::edge_gap - [$master getWidth]}]]
             set orient [lindex {MX R0} [expr {$index % 2}]]
         }
         place_at $inst $x $y $orient

@@ -138,8 +138,16 @@ proc beside {macro iterms distance} {
         [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $distance}] $y] \
         [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $distance}]] \
         [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $distance}]]]
+    # A face toward the core edge has no rows beyond it, so its pins are
+    # served from the nearest face that has
+    set core [[ord::get_db_block] getCoreArea]
     set best {}
     foreach {gap point} $faces {
+        lassign $point point_x point_y
+        if {$point_x < [$core xMin] || $point_x > [$core xMax]
+            || $point_y < [$core yMin] || $point_y > [$core yMax]} {
+            continue
+        }
         if {$best eq "" || $gap < [lindex $best 0]} {
             set best [list $gap $point]
         }

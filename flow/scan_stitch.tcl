@@ -234,7 +234,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set data [odb::dbNet_create $block scan_lockup_${chain}_${lockups}_q]
             [$latch findITerm Q] connect $data
             lappend scan_kept_nets $data
-            lassign [dict get $locations $from] x y
+            # Along the edges a strip of flops spans the die's height, and
+            # the chain's head can lie far from the domain it crosses to.
+            # The latch then stands beside the flop it feeds, so that the
+            # long hop is on the launching flop's own net, which repair may
+            # buffer, and not on the latch's kept output.
+            set beside [expr {$macro_arrangement eq "edges" ? $to : $from}]
+            lassign [dict get $locations $beside] x y
             $latch setLocation $x $y
             $latch setPlacementStatus PLACED
             lappend scan_kept_cells $latch

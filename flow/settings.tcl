@@ -197,6 +197,11 @@ set north_row      {br.0 br.1 br.2}
 set west_column    {a.0 a.1 a.2 a.3}
 set east_column    {b.0 b.1 b.2 b.3 br.3}
 
+# Edges: a macro face toward the core edge stands one halo off it. Flush
+# with the core, the port 1 control nets had only the 5 um core margin to
+# reach a channel, where the global router found no track.
+set macro_edge_gap $macro_halo
+
 # Taps
 set tap_distance   14.0
 
