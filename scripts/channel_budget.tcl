@@ -343,9 +343,17 @@ if {$macro_arrangement eq "edges"} {
     }
     lappend lines ""
 
-    # Vertical tracks of the spine at mid-height, and the nets with pins
-    # above and below it, by where their guides cross
-    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    # Vertical tracks of the spine at the middle of the macro row nearest
+    # the core's mid-height, where only the spine and the edge gaps are
+    # open, and every net with pins above and below that height
+    set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set middle ""
+    foreach row $rows {
+        set row_middle [expr {([lindex $row 0] + [lindex $row 1]) / 2}]
+        if {$middle eq "" || abs($row_middle - $core_middle) < abs($middle - $core_middle)} {
+            set middle $row_middle
+        }
+    }
     set capacity 0.0
     set counts {}
     foreach layer_name $vertical_layers {
@@ -376,7 +384,7 @@ if {$macro_arrangement eq "edges"} {
         incr $where
     }
     lappend lines [format "%-44s %8s %8s %8s %10s %9s %7s" \
-                       "spine at mid-height, um" "width" "met2" "met4" "capacity" "crossing" "usage"]
+                       "spine near mid-height, um" "width" "met2" "met4" "capacity" "crossing" "usage"]
     lappend lines [format "%-44s %8.1f %8d %8d %10.0f %9d %6.0f%%   (%d crossing nets elsewhere)" \
                        [format "%.0f-%.0f at y %.0f" [microns $spine_west] [microns $spine_east] [microns $middle]] \
                        [microns [expr {$spine_east - $spine_west}]] {*}$counts $capacity $in_spine \
