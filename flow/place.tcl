@@ -31,7 +31,8 @@ set_dont_touch $scan_enable_net
 # the south, stripes of blockage across the rows leave that share of the
 # channels' rows to global placement instead, so that the channels fill
 # less densely than the band. Along the edges the channels open sideways
-# into the core, and global placement is left free.
+# into the core, and global placement may use them unless their share is
+# 0, when a blockage covers each of them as far as its mouth.
 set south_row_bottom [[$block getCoreArea] yMax]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -75,6 +76,41 @@ if {$macro_arrangement eq "rows" && $channel_share == 0} {
         if {$stripe_height > 0} {
             lappend placement_blockages [odb::dbBlockage_create $block [$core xMin] $y [$core xMax] \
                                              [expr {min($y + $stripe_height, [$core yMax])}]]
+        }
+    }
+}
+
+# Along the edges a channel lies between a macro and the next macro up on
+# its side of the die, or the north row, from the core edge to the mouth.
+# The channel along the north edge and the strip below the lowest east
+# macro are blocked too.
+if {$macro_arrangement eq "edges" && $edge_channel_share == 0} {
+    set halo_dbu [ord::microns_to_dbu $macro_halo]
+    set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+    set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+    set top [tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] yMax}]]
+    set bottom [tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] yMin}]]
+    lappend placement_blockages [odb::dbBlockage_create $block [$core xMin] $top [$core xMax] [$core yMax]]
+    foreach lower $macros {
+        set box [$lower getBBox]
+        set west [expr {([$box xMin] + [$box xMax]) / 2 < $middle_x}]
+        set x1 [expr {$west ? [$core xMin] : [$box xMin] - $halo_dbu}]
+        set x2 [expr {$west ? [$box xMax] + $halo_dbu : [$core xMax]}]
+        if {[$box yMin] == $bottom} {
+            lappend placement_blockages [odb::dbBlockage_create $block $x1 [$core yMin] $x2 [$box yMin]]
+        }
+        set upper ""
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[$other_box yMin] >= [$box yMax]
+                && min([$other_box xMax], [$box xMax]) > max([$other_box xMin], [$box xMin])
+                && ($upper eq "" || [$other_box yMin] < [[$upper getBBox] yMin])} {
+                set upper $other
+            }
+        }
+        if {$upper ne ""} {
+            lappend placement_blockages [odb::dbBlockage_create $block $x1 [$box yMax] $x2 \
+                                             [[$upper getBBox] yMin]]
         }
     }
 }

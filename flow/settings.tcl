@@ -257,6 +257,11 @@ set sync_patterns       {*_sync.* *_reset.*}
 set channel_share  [setting_from_env CHANNEL_SHARE 0]
 set band_share     [setting_from_env BAND_SHARE 1.0]
 
+# Along the edges global placement may use the channels beside the macros
+# at 1, or leaves them to the cells that serve a macro at 0. Blocked, they
+# moved 0.14 mm2 of logic into the spine and band, and overflow rose.
+set edge_channel_share [setting_from_env EDGE_CHANNEL_SHARE 1]
+
 set signal_layers  $kit(min_routing_layer)-$kit(max_routing_layer)
 set clock_layers   met3-$kit(max_routing_layer)
 set place_density  0.62
