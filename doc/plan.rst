@@ -530,8 +530,10 @@ stands in a column along the west edge, B's along the east edge and three
 of the bridge's macros in a row along the north edge. The bridge's fourth
 macro stands at the foot of B's column. Every macro is one deep, and the
 channels between stacked macros open sideways into one logic core. That
-core is a spine 428 um wide between the columns and a band across the south,
-and no wire to a macro crosses another macro.
+core is a spine 407 um wide between the columns' halos and a band across
+the south, and no wire to a macro crosses another macro. The arrangement
+was taken through global route in runs 23a to 23c and does not route
+(section 9.8.5), so the arrangement of section 9.2 stays.
 
 The budget counts the signal nets on each macro face of run 22's routed
 database (``make macro_faces``). Faces are named by the macro's own LEF.
@@ -605,18 +607,23 @@ A.2 / A.3, B.2 / B.3          2 read         70    46.5      116     60%
 B.3 / br.3                    2 write        82    46.5      116     71%
 ============================  =============  ====  ========  ======  =====
 
-The north edge channel leaves through the two gaps of 187 um between the
+The north edge channel leaves through the two gaps of 177 um between the
 north row's macros, about 51 nets each. A.3's write face and br.3's read face
 look straight into the core. Each column macro has its port 1 control face
-(6 or 4 pins) on the die edge, flush with the core, and those nets reach a
-channel through the 5 um core margin.
+(6 or 4 pins) toward the die edge, and those nets reach a channel along
+the gap between that face and the core edge. Flush with the core, as
+first drawn, they had only the 5 um core margin, where the global router
+found no track, and 49 of their drivers stood 60 to 122 um from their pins
+(run 23a). The face therefore stands one halo (10 um) off the core edge,
+without rows, and the drivers of its pins stand in the channel at the
+nearer end of the face.
 
 The spine carries the nets between the south band and the upper macros. At
 its mid-height it has about 980 vertical tracks at the router's shares, less
 the straps. The macros above that height (A.0, A.1, B.0, B.1 and the north
 row) have about 520 distinct nets to the logic, 53% of the tracks before the
 logic's own nets. This is the figure that the first global route must
-confirm.
+confirm. It did not hold (section 9.8.5).
 
 9.8.3 Core and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -643,23 +650,24 @@ placement and 62.6% after routing, and the aspect ratio is 1.596.
 ~~~~~~~~~~~~~~~~~~~~~
 
 The following table gives each macro's lower-left corner and orientation.
-Top edges lie 0.8 um above a multiple of 6.9 um.
+Top edges lie 0.8 um above a multiple of 6.9 um, and the faces toward the
+die edge stand 10.12 um off the core (one halo, rounded up to a site).
 
 ======  ==================  ===========  ==========  =============================
 macro   lower left um       orientation  top um      faces
 ======  ==================  ===========  ==========  =============================
-br.0    5.06, 2,453.00      MY           2,850.50    read up, port 1 control west
+br.0    15.18, 2,453.00     MY           2,850.50    read up, port 1 control west
 br.1    672.06, 2,453.00    R0           2,850.50    read up
-br.2    1,339.06, 2,453.00  R0           2,850.50    read up, port 1 control east
-A.0     5.06, 1,971.66      R180         2,388.20    write up
-A.1     5.06, 1,488.66      MY           1,905.20    write down
-A.2     5.06, 1,005.66      R180         1,422.20    write up
-A.3     5.06, 522.66        MY           939.20      write down
-B.0     1,135.74, 1,971.66  MX           2,388.20    write up
-B.1     1,135.74, 1,488.66  R0           1,905.20    write down
-B.2     1,135.74, 1,005.66  MX           1,422.20    write up
-B.3     1,135.74, 522.66    R0           939.20      write down
-br.3    1,339.06, 58.70     MX           456.20      write up
+br.2    1,328.94, 2,453.00  R0           2,850.50    read up, port 1 control east
+A.0     15.18, 1,971.66     R180         2,388.20    write up
+A.1     15.18, 1,488.66     MY           1,905.20    write down
+A.2     15.18, 1,005.66     R180         1,422.20    write up
+A.3     15.18, 522.66       MY           939.20      write down
+B.0     1,125.62, 1,971.66  MX           2,388.20    write up
+B.1     1,125.62, 1,488.66  R0           1,905.20    write down
+B.2     1,125.62, 1,005.66  MX           1,422.20    write up
+B.3     1,125.62, 522.66    R0           939.20      write down
+br.3    1,328.94, 58.70     MX           456.20      write up
 ======  ==================  ===========  ==========  =============================
 
 The following table gives the pin fields.
@@ -667,16 +675,96 @@ The following table gives the pin fields.
 ===========  ==========================  =====  =====  ===========
 edge         span um                     pins   layer  pitch um
 ===========  ==========================  =====  =====  ===========
-south        65.06 to 1,329.06           798    met2   1.38
+south        65.06 to 1,318.94           798    met2   1.38
 west         60 to 512.66                119    met3   3.40
 ===========  ==========================  =====  =====  ===========
 
 The south field stops at br.3's halo, so no port wire passes under a macro.
-It holds the six ports in the hub's order in slots of 210.7 um, bit 0
+It holds the six ports in the hub's order in slots of 209.0 um, bit 0
 westmost. The west ports lie below A's column.
 
-Run 22's arrangement stays the default (``MACRO_ARRANGEMENT=rows``), and
-``MACRO_ARRANGEMENT=edges`` builds this one, until runs decide.
+The floorplan check holds this arrangement to the following rules in place
+of the rows' own (``MACRO_ARRANGEMENT=edges``).
+
+==================  ===================================================================
+check               rule along the edges
+==================  ===================================================================
+aspect              long side over short side, 1.6:1 within 0.05
+macro_orient        stacked macros face each other with like faces (read to read, write
+                    to write), and the north row's read faces look up
+macro_channels      40 um of rows beyond the halo on every face, except a face too near
+                    the core edge for a channel, which must be the port 1 control face
+                    (east in the macro's LEF) and stand at least 10 um off the core edge
+sram_drivers        50 um from pin to driver, counted for a pin on such a face from the
+                    face's nearer end
+port_clearance      every port pin has 100 um clear of macros and halos straight into
+                    the core
+==================  ===================================================================
+
+9.8.5 Global route
+~~~~~~~~~~~~~~~~~~
+
+The arrangement was placed, given its clock tree and routed globally at 4
+threads in runs 23a to 23c, and judged against run 22, whose clock-tree
+database routes globally at 4 threads exactly as at 8 (1,355 overflow, +0.392
+ns). The following table gives the figures (runs table, run 23 record).
+
+==============================  ============  ============  ============  ============
+figure                          run 22        run 23a       run 23b       run 23c
+==============================  ============  ============  ============  ============
+faces toward the die edge       n/a           flush         10 um off     10 um off
+channels in global placement    blocked       open          open          blocked
+placed cells                    86,159        91,966        92,498        88,144
+cell area, mm2                  1.120         1.140         1.145         1.130
+utilization at placement        45.2%         56.5%         58.1%         57.4%
+placed worst slack, ss          +1.728 ns     +1.596 ns     +2.362 ns     +2.125 ns
+clock latency after the tree    4.805 ns      4.822 ns      4.221 ns      4.565 ns
+global-route overflow           1,355         61,227        67,933        70,664
+routing usage                   48.3%         71.3%         73.3%         69.3%
+wire length                     8.14 m        9.63 m        9.85 m        9.46 m
+setup worst slack, ss           +0.392 ns     -5.458 ns     -0.834 ns     -0.948 ns
+setup worst slack, ff           +6.670 ns     +6.444 ns     +6.827 ns     +6.589 ns
+hold worst slack, ss / ff       -0.166 /      0.000 /       -0.137 /      0.000 /
+                                -0.071 ns     -0.073 ns     -0.165 ns     -0.082 ns
+==============================  ============  ============  ============  ============
+
+The clock latency is the mean late arrival at the registers at ss. The core
+outside the macros and their halos is 1.969 mm2 with the faces off the
+edge, against 2.479 mm2 in run 22, and has 19% fewer routing resources,
+while the wire grew by 16 to 21%.
+
+The following table gives the channel budget of section 9.8.2 against ``make
+channel_budget`` on run 23b's global routes. A channel's crossing nets are
+those whose routes cross its mouth toward the spine, and the spine's are all
+nets with pins above and below the middle of the A.2 and B.2 row (1,214 um).
+
+=================================  ==========  ============  ======  =========
+place                              budget      nets          tracks  usage
+=================================  ==========  ============  ======  =========
+sideways channels, column          70 to 82    200 to 249    177     113-141%
+channels under the north row       82          303 and 309   172     176-180%
+spine at the A.2 and B.2 row       520 (1)     1,123         945     119%
+gaps at the die edge               6           31 to 60      24      128-248%
+=================================  ==========  ============  ======  =========
+
+(1) nets of the upper macros alone, before the logic's own.
+
+The budget counted only the macro faces' own nets. Global placement puts
+0.23 mm2 of logic into the channels and 0.97 mm2 in the spine and band,
+each queue beside its buffer's macros, and the channels then carry that
+logic's nets to the spine as well. Blocking the channels (run 23c) brought
+their mouths to 45 to 91%, apart from the two under the north row, but the
+logic then packed the spine and band to 71% and more than 90% in places, and
+overflow rose again, now on met2 in the spine. Spreading the cells where the
+routing estimate overflows left the placement unchanged. In every run more
+nets cross the spine than it has tracks, before any local wire, so the
+arrangement cannot route within the outline goal, and no detailed route was
+tried. The lockup latches of chain 0 are placed beside the flop they feed
+along the edges, since at the chain's head they drove 1 pF (-5.458 ns in run
+23a).
+
+Run 22's arrangement stays the default (``MACRO_ARRANGEMENT=rows``), and the
+outline goal, aspect ratio and utilization stay open.
 
 10. Test
 ========

@@ -38,10 +38,14 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 19   23   ECO           +0.518  0.0      +0.150   n/a       0    n/a           n/a            1.456   ECO stage on run 14's routed design, tight targets
 20   23   layer RC      n/a     n/a      n/a      n/a       n/a  n/a           n/a            1.456   third layer RC fit on a fresh global route of run 14: 5.26% worst
 22   23   sign-off      +0.700  0.0      +0.098   980       0    86,159        45.2% / 48.0%  1.456   release 1.0, make signoff from a fresh clone of 3828053
+23a  23   global route  -5.458  -13.57   -0.073   61,227    n/a  91,966        56.5% / n/a    1.596   macros along the edges, 1,824 x 2,912 um, faces flush with the core
+23b  23   global route  -0.834  -1.26    -0.165   67,933    n/a  92,498        58.1% / n/a    1.596   as 23a, faces a halo off the core edge, lockups beside their loads
+23c  23   global route  -0.948  -55.51   -0.082   70,664    n/a  88,144        57.4% / n/a    1.596   as 23b, channels blocked in global placement
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and
-after routing, and the aspect ratio is width over height. Overflow is the
+after routing, and the aspect ratio is width over height, or the long side
+over the short one for the macros along the edges (run 23). Overflow is the
 global router's total on met1 to met4, where a scratch global route was run; n/a marks a run that stopped before global routing. On a route
 row the DRC column counts the router's violations at the end, and on a
 sign-off row the faults of sign-off's DRC deck.
