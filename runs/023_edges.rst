@@ -16,6 +16,8 @@ MACRO_ARRANGEMENT=edges groute`` from the synthesized netlist of run 22 and
 judged at placement and global route. Run 22's clock-tree database was
 routed globally again at 4 threads in a scratch folder and gave exactly its
 8-thread figures (1,355 overflow, +0.392 ns), so the comparison holds.
+With the flow as changed here, the rows arrangement gives floorplan and
+placed DEFs identical to run 22's at 4 threads (the same hashes).
 
 - Run 23a: the arrangement as first drawn, with the port 1 control faces
   flush with the core and global placement free in the channels.
