@@ -197,6 +197,11 @@ set north_row      {br.0 br.1 br.2}
 set west_column    {a.0 a.1 a.2 a.3}
 set east_column    {b.0 b.1 b.2 b.3 br.3}
 
+# Edges: a macro face toward the core edge stands one halo off it. Flush
+# with the core, the port 1 control nets had only the 5 um core margin to
+# reach a channel, where the global router found no track.
+set macro_edge_gap $macro_halo
+
 # Taps
 set tap_distance   14.0
 
@@ -254,6 +259,11 @@ set band_share     [setting_from_env BAND_SHARE 1.0]
 
 # Seed of global placement, changed only to measure the spread between runs
 set place_seed     [setting_from_env PLACE_SEED 1]
+
+# Along the edges global placement may use the channels beside the macros
+# at 1, or leaves them to the cells that serve a macro at 0. Blocked, they
+# moved 0.14 mm2 of logic into the spine and band, and overflow rose.
+set edge_channel_share [setting_from_env EDGE_CHANNEL_SHARE 1]
 
 set signal_layers  $kit(min_routing_layer)-$kit(max_routing_layer)
 set clock_layers   met3-$kit(max_routing_layer)
