@@ -196,7 +196,7 @@ costs at the chip. The following table gives the finding.
 ===  ========  ============================================  ==============================================  =========================================
 no.  severity  failing case                                  fix                                             test or run
 ===  ========  ============================================  ==============================================  =========================================
-F6   medium    The ``clk`` tree's insertion delay is 5.06    Leaves of 24 registers in place of 12, so a     Run 22c against run 22, on the flow's
+F6   medium    The ``clk`` tree's insertion delay is 5.06    Leaves of 24 registers in place of 12, so a     Run 24 against run 22, on the flow's
                ns at ss, half the period, and the chip's     gate's registers hang two levels below it and   extraction at ss: mean arrival 4.898 to
                tree must match it at the I/O hub. With 5%    the tree is 15 levels deep in place of 16,      4.835 ns, latest 5.240 to 5.092 ns, port
                OCV, each nanosecond of tree below a          with 2,337 clock buffers in place of 3,645.     registers within 0.157 and 0.148 ns of

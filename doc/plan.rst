@@ -1116,7 +1116,7 @@ the inputs about the 0.25 ns that the fast corner will ask, before setup
 repair. On run 22's floorplan the mean placement drift of those 20 bridge
 inputs fell from 2.120 to 0.309 ns (largest 0.521 ns), and hold after the
 tree moved from -0.334 to +0.221 ns at ss and from -0.200 to +0.030 ns at ff
-(runs 22 and 23a, runs table).
+(runs 22 and 25a, runs table).
 
 Each margin is the upper 95% prediction bound of the next run's drift, from
 runs of the same flow that differ in the placement seed, and never less than
@@ -1134,13 +1134,13 @@ safe side. It cannot measure the detailed-route stage, whose own extraction
 it is, so that margin comes from the sign-off runs 14, 16 and 22 alone.
 
 The following table gives the drift of the runs with the placement above
-(runs 23a to 23d, seeds 1 to 4) and the margins that the bound gives.
+(runs 25a to 25d, seeds 1 to 4) and the margins that the bound gives.
 ``runs/stage_drift.csv`` holds these figures, and ``make stage_slack`` adds
 each new run's drift and prints every applied margin against its drift and
 the bound.
 
 ==============  =======  =======  =======  =======  ======  ======  =========
-stage           23a      23b      23c      23d      mean    s       margin ns
+stage           25a      25b      25c      25d      mean    s       margin ns
 ==============  =======  =======  =======  =======  ======  ======  =========
 placement       1.861    2.509    2.153    1.754    2.069   0.338   2.959
 clock tree      2.233    2.428    3.652    1.563    2.469   0.871   4.761
@@ -1153,8 +1153,8 @@ The detailed-route mean and spread are those of runs 14, 16 and 22 (0.016,
 
 These margins are not yet applied. The clock-tree and global-route drift
 of these runs comes from slack that the route stage's repair takes after
-them. In run 23b a link input (``b_rx_data[100]``) gained a chain of slew,
-antenna and hold buffers there and lost 2.4 ns, and in run 23c the reset
+them. In run 25b a link input (``b_rx_data[100]``) gained a chain of slew,
+antenna and hold buffers there and lost 2.4 ns, and in run 25c the reset
 recovery paths from ``u_reset_sync`` to a queue's entry flags lost 3.6 ns
 after the tree through a longer buffer tree. A margin of 4.1 to 4.8 ns would
 ask for half the period at every endpoint, so those causes are to be mended

@@ -41,11 +41,11 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 23a  23   global route  -5.458  -13.57   -0.073   61,227    n/a  91,966        56.5% / n/a    1.596   macros along the edges, 1,824 x 2,912 um, faces flush with the core
 23b  23   global route  -0.834  -1.26    -0.165   67,933    n/a  92,498        58.1% / n/a    1.596   as 23a, faces a halo off the core edge, lockups beside their loads
 23c  23   global route  -0.948  -55.51   -0.082   70,664    n/a  88,144        57.4% / n/a    1.596   as 23b, channels blocked in global placement
-22c  23   ECO           +0.552  0.0      +0.103   733       0    86,159        45.2% / n/a    1.456   leaves of 24 registers, clock tree to ECO on run 22's placement
-23a  23   route         +0.206  0.0      +0.099   1,142     0    n/a           n/a            1.456   seed 1, 3 threads: placement times ports against the expected tree and pads their hold
-23b  23   route         +0.920  0.0      +0.098   2,192     0    n/a           n/a            1.456   as 23a, seed 2, one thread
-23c  23   route         +1.246  0.0      +0.090   2,028     0    n/a           n/a            1.456   as 23a, seed 3, one thread
-23d  23   route         +1.416  0.0      +0.092   6,593     0    n/a           n/a            1.456   as 23a, seed 4, one thread
+24   23   ECO           +0.552  0.0      +0.103   733       0    86,159        45.2% / n/a    1.456   leaves of 24 registers, clock tree to ECO on run 22's placement
+25a  23   route         +0.206  0.0      +0.099   1,142     0    n/a           n/a            1.456   seed 1, 3 threads: placement times ports against the expected tree and pads their hold
+25b  23   route         +0.920  0.0      +0.098   2,192     0    n/a           n/a            1.456   as 25a, seed 2, one thread
+25c  23   route         +1.246  0.0      +0.090   2,028     0    n/a           n/a            1.456   as 25a, seed 3, one thread
+25d  23   route         +1.416  0.0      +0.092   6,593     0    n/a           n/a            1.456   as 25a, seed 4, one thread
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and

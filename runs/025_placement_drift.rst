@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. 023_placement_drift.rst
-.. Runs 23a to 23d, placement drift at its cause
+.. 025_placement_drift.rst
+.. Runs 25a to 25d, placement drift at its cause
 .. ===========================================================================
 
 ==============================================
-Runs 23a to 23d: placement drift at its cause
+Runs 25a to 25d: placement drift at its cause
 ==============================================
 
 Run 22 missed its placement margin by 0.078 ns (2.312 ns against 2.234 ns).
@@ -24,12 +24,12 @@ The path of ``br_out_data[54]`` shows it:
 
 Placement now gives the clocks their expected insertion as ideal latency,
 with that derate on the ports' side, and repairs hold before setup repair, so
-the inputs get their hold delay at placement (plan, section 13.3). Runs 23a
-to 23d are that flow on run 22's floorplan, run by hand stage by stage into
-scratch folders, with placement seeds 1 to 4. Run 23a and run 22's own flow
-were run at 3 threads; 23b to 23d at one thread each, since the thread count
+the inputs get their hold delay at placement (plan, section 13.3). Runs 25a
+to 25d are that flow on run 22's floorplan, run by hand stage by stage into
+scratch folders, with placement seeds 1 to 4. Run 25a and run 22's own flow
+were run at 3 threads; 25b to 25d at one thread each, since the thread count
 leaves the layout unchanged (run 22's flow at 3 threads rebuilt run 22's
-routed DEF exactly). Run 23a was made before the seed setting, and seed 1
+routed DEF exactly). Run 25a was made before the seed setting, and seed 1
 through it gives the same placed DEF. No ECO stage and no sign-off were run, so drift is
 measured against the route stage's own extraction, which read 0.027 to 0.046
 ns above sign-off's on run 22.
@@ -37,11 +37,11 @@ ns above sign-off's on run 22.
 Before and after
 ----------------
 
-The following table compares run 22 with run 23a, which differs from it in
+The following table compares run 22 with run 25a, which differs from it in
 the placement script alone.
 
 ==========================================  ============  ============
-figure                                      run 22        run 23a
+figure                                      run 22        run 25a
 ==========================================  ============  ============
 placed worst slack, ss                      +1.728 ns     +1.239 ns
 placement drift, 20 bridge inputs, mean     2.120 ns      0.309 ns
@@ -58,7 +58,7 @@ route-stage setup, ss (extracted)           +0.654 ns     +0.206 ns
 ==========================================  ============  ============
 
 Drift is against the route stage's extraction in both columns. The bridge
-inputs no longer set the placement drift. Run 23a's largest drifts lie on
+inputs no longer set the placement drift. Run 25a's largest drifts lie on
 register paths whose slack the route stage's repair takes
 (``u_regs.status_queues``: 2.576 ns after the tree, 0.343 ns at the end), and its
 worst setup slack after routing is 0.45 ns below run 22's.
@@ -71,7 +71,7 @@ worst endpoints in the four runs, with the route stage's figures and the
 hold buffers.
 
 ==============================  =======  =======  =======  =======
-figure                          23a      23b      23c      23d
+figure                          25a      25b      25c      25d
 ==============================  =======  =======  =======  =======
 placement drift (ns)            1.861    2.509    2.153    1.754
 clock-tree drift (ns)           2.233    2.428    3.652    1.563
@@ -86,8 +86,8 @@ The bound of plan section 13.3 over these runs gives margins of 2.959,
 4.761 and 4.121 ns at placement, clock tree and global route, and 0.087 ns
 at detailed route from runs 14, 16 and 22. They are not applied. The
 largest clock-tree and global-route drifts come from the route stage's
-repair: a link input that gained slew, antenna and hold buffers in run 23b
-(2.4 ns), and the reset recovery paths to a queue's entry flags in run 23c
+repair: a link input that gained slew, antenna and hold buffers in run 25b
+(2.4 ns), and the reset recovery paths to a queue's entry flags in run 25c
 (3.6 ns).
 
 Not checked

@@ -1,14 +1,14 @@
 .. ===========================================================================
-.. 022c_clock_tree.rst
-.. Run 22c, the clock tree's insertion delay
+.. 024_clock_tree.rst
+.. Run 24, the clock tree's insertion delay
 .. ===========================================================================
 
 =========================================
-Run 22c: the clock tree's insertion delay
+Run 24: the clock tree's insertion delay
 =========================================
 
 The ``clk`` tree of run 22 has an insertion delay of 5.06 ns at ss, half the
-period (design review F6). Run 22c measured that tree, tried changes to the
+period (design review F6). Run 24 measured that tree, tried changes to the
 tree stage on run 22's placed database and took the best one through the
 route and ECO stages. Every stage was run by hand at 4 threads into folders of
 its own. The unchanged clock tree stage at 4 threads built the same tree as
@@ -146,7 +146,7 @@ The following table compares it with run 22, both on the flow's extraction
 at ss and ff, with the same measure as above.
 
 ====================================  =====================  =====================
-figure                                run 22                 run 22c
+figure                                run 22                 run 24
 ====================================  =====================  =====================
 arrival at ss, least / mean / most    4.465 / 4.898 / 5.240  4.480 / 4.835 / 5.092
 late edge at ss, mean / most          5.143 / 5.502          5.077 / 5.347
@@ -179,7 +179,7 @@ remain.
 Not checked
 -----------
 
-Sign-off was not run on run 22c, so its insertion delay, port skew, clock
+Sign-off was not run on run 24, so its insertion delay, port skew, clock
 slew at typical and power are the flow's figures and not sign-off's. The
 final netlist was proved equal to the RTL with ``scan_en`` and ``test_mode``
 at 0. The netlist simulations, the shift mode and the stage drift were not
