@@ -3,7 +3,7 @@
 # Vertical tracks and crossing nets at each macro row
 # ==============================================================================
 #
-# Usage: laypnr -exit scripts/channel_budget.tcl, with BUDGET_DB (a routed or
+# Usage: make channel_budget, with BUDGET_DB (a routed or
 # globally routed database) and BUDGET_REPORT set.
 
 source flow/settings.tcl
