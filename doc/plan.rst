@@ -968,13 +968,11 @@ hold TNS, ss / ff           -1.074 / -0.765     -0.435 / -0.348
 
 The setup loss lies on one path, from ``u_q_b.entry_valid[44]`` to
 ``u_regs.status_queues``, and the next endpoint has +0.288 ns. The layout was
-then rebuilt from the floorplan at 4 threads on commit 1f14167 (route run
-348fc3964e50). Placement and clock tree came out equal to run 22's. The
-following table compares the route and ECO stages with run 22.
+then rebuilt from the floorplan at 4 threads on commit 1f14167 (run 26).
+Placement and clock tree came out equal to run 22's. The following table compares the route and ECO stages with run 22.
 
 =========================================  ===================  ===================
-route and ECO stages                       run 22               route run
-                                                                348fc3964e50
+route and ECO stages                       run 22               run 26
 =========================================  ===================  ===================
 setup ss, repair rounds 1 to 3 (ns)        1.278, 1.250, 1.152  1.180, 1.034, 1.040
 overflow, repair rounds 1 to 3             5,053, 653, 980      4,987, 5,519, 5,616
@@ -997,7 +995,7 @@ ranges' limits: the resistance of met1 and met3 at the slow rules', and that
 of met2 and met4 at the lower limit.
 
 ======================================  ======  =====  =======
-estimate, route run 348fc3964e50        worst   mean   over 5%
+estimate, run 26                        worst   mean   over 5%
 ======================================  ======  =====  =======
 stored global route, platform values    12.00%  2.62%  21
 new global route, platform values       10.27%  2.39%  22

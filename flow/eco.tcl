@@ -397,9 +397,11 @@ puts "eco          [timing_row $current]"
 # =============================================================================
 
 # Each round edits, routes, fills and extracts the design. The round is kept
-# if its least margin over the targets and its counts of limit, router and
-# antenna violations are each no worse than the last kept round's. Otherwise its
-# database is set aside and the last kept one is written.
+# if its counts of limit, router and antenna violations are each no worse
+# than the last kept round's, and its timing no further below the targets.
+# Otherwise its database is set aside and the last kept one is written.
+# Timing above every target counts as met, because a round that cleared 26
+# slew misses was once set aside for 6 ps less setup at +1.3 ns.
 set kept $current
 set outcome "no violation at the start, so the routed design is written unchanged"
 if {![targets_met $current]} {
@@ -537,7 +539,8 @@ for {set number 1} {$number <= $eco_rounds && ![targets_met $kept]} {incr number
     puts "eco          [timing_row $current]"
 
     set new_figures [dict get $current figures]
-    if {[shortfall $new_figures] < [shortfall $figures] || [limit_sum $new_figures] > [limit_sum $figures]
+    if {min([shortfall $new_figures], 0.0) < min([shortfall $figures], 0.0)
+        || [limit_sum $new_figures] > [limit_sum $figures]
         || $drc > [dict get $kept drc] || $antennas > [dict get $kept antennas]} {
         set outcome "round $number was worse than [dict get $kept name] and is set aside"
         break

@@ -269,14 +269,15 @@ set signal_layers  $kit(min_routing_layer)-$kit(max_routing_layer)
 set clock_layers   met3-$kit(max_routing_layer)
 set place_density  0.62
 
-# Setup margins of the stages, in ns. Each is the largest drift of a stage's
-# own setup slack above sign-off's over the 1,000 endpoints worst at
-# sign-off, in runs 14 and 16, so a stage that meets its margin there meets
-# sign-off.
-set place_setup_margin  2.234
-set cts_setup_margin    1.797
-set groute_setup_margin 1.361
-set route_setup_margin  0.049
+# Setup margins of the stages, in ns. Each is the upper 95% prediction
+# bound of the next run's largest drift of a stage's own setup slack above
+# sign-off's, over the 1,000 endpoints worst at sign-off, from runs 27a to
+# 27e of this flow (placement seeds 1 to 5) and, for the route stage, the
+# sign-off runs 14, 16, 22 and 27a.
+set place_setup_margin  2.353
+set cts_setup_margin    3.380
+set groute_setup_margin 2.301
+set route_setup_margin  0.103
 
 # Clock tree expected at placement. Insertion is the mean of early and late
 # arrival at the registers at ss (run 22), in ns. Port budgets count from

@@ -46,6 +46,7 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 25b  23   route         +0.920  0.0      +0.098   2,192     0    n/a           n/a            1.456   as 25a, seed 2, one thread
 25c  23   route         +1.246  0.0      +0.090   2,028     0    n/a           n/a            1.456   as 25a, seed 3, one thread
 25d  23   route         +1.416  0.0      +0.092   6,593     0    n/a           n/a            1.456   as 25a, seed 4, one thread
+26   23   ECO           +1.234  0.0      +0.099   958       0    86,159        45.2% / n/a    1.456   every global route without critical nets; layer RC fit 6.10% (open)
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and
