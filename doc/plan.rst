@@ -1055,8 +1055,8 @@ hold the repairs of the later stages as well as the estimate's error, so they
 bound what a stage's slack promises, not the estimate alone. Each stage's
 setup repair aims at its margin.
 
-The margins in use are the larger of the drifts of runs 14 and 16, as the
-following table gives. The release run (run 22) measured them again: the
+The margins of release 1.0 were the larger of the drifts of runs 14 and 16, as the
+following table gives. Its release run (run 22) measured them again: the
 clock-tree, global-route and detailed-route margins covered its drift (1.168,
 1.195 and 0.028 ns), and the placement margin fell 0.078 ns short (2.312 ns).
 
@@ -1131,32 +1131,42 @@ tree and global route, 0.027 to 0.046 ns above sign-off's, so it errs on the
 safe side. It cannot measure the detailed-route stage, whose own extraction
 it is, so that margin comes from the sign-off runs 14, 16 and 22 alone.
 
-The following table gives the drift of the runs with the placement above
-(runs 25a to 25d, seeds 1 to 4) and the margins that the bound gives.
-``runs/stage_drift.csv`` holds these figures, and ``make stage_slack`` adds
-each new run's drift and prints every applied margin against its drift and
-the bound.
+Runs 25a to 25d (seeds 1 to 4) used the flow before its global routes
+stopped promoting critical nets and before the tree's leaves grew to 24
+registers. Their clock-tree and global-route drift came from slack that the
+route stage's repair on extracted wires took after them (0.895 to 0.206 ns of
+setup in run 25a), up to 3.652 ns, and the bound over them asked for 4.1 to
+4.8 ns. They are kept in their record and left out of the bound, because the
+flow that is released differs from theirs.
 
-==============  =======  =======  =======  =======  ======  ======  =========
-stage           25a      25b      25c      25d      mean    s       margin ns
-==============  =======  =======  =======  =======  ======  ======  =========
-placement       1.861    2.509    2.153    1.754    2.069   0.338   2.959
-clock tree      2.233    2.428    3.652    1.563    2.469   0.871   4.761
-global route    1.386    2.420    2.864    1.133    1.951   0.825   4.121
-detailed route  n/a      n/a      n/a      n/a      0.031   0.017   0.087
-==============  =======  =======  =======  =======  ======  ======  =========
+The released flow was run with placement seeds 1 to 5 (runs 27a to 27e), at
+the margins of release 1.0. None of them needed the repair on extracted
+wires. Run 27a is measured against sign-off's extraction and the others
+against the route stage's own, which on run 27a read 1.769, 1.280 and 1.136
+ns against sign-off's 1.591, 1.058 and 1.154 ns. The following table gives
+their drift and the margins that the bound gives. ``runs/stage_drift.csv``
+holds these figures, and ``make stage_slack`` adds each new run's drift and
+prints every applied margin against its drift and the bound.
 
-The detailed-route mean and spread are those of runs 14, 16 and 22 (0.016,
-0.049 and 0.028 ns).
+==============  =======  =======  =======  =======  =======  ======  ======  =========
+stage           27a      27b      27c      27d      27e      mean    s       margin ns
+==============  =======  =======  =======  =======  =======  ======  ======  =========
+placement       1.591    2.061    2.014    1.875    1.591    1.826   0.226   2.353
+clock tree      1.058    1.318    2.886    1.825    1.576    1.733   0.705   3.380
+global route    1.154    1.163    1.887    0.961    1.698    1.373   0.397   2.301
+detailed route  0.070    n/a      n/a      n/a      n/a      0.041   0.024   0.103
+==============  =======  =======  =======  =======  =======  ======  ======  =========
 
-These margins are not yet applied. The clock-tree and global-route drift
-of these runs comes from slack that the route stage's repair takes after
-them. In run 25b a link input (``b_rx_data[100]``) gained a chain of slew,
-antenna and hold buffers there and lost 2.4 ns, and in run 25c the reset
-recovery paths from ``u_reset_sync`` to a queue's entry flags lost 3.6 ns
-after the tree through a longer buffer tree. A margin of 4.1 to 4.8 ns would
-ask for half the period at every endpoint, so those causes are to be mended
-before the margins move.
+The detailed-route mean and spread are those of the sign-off runs 14, 16, 22
+and 27a (0.016, 0.049, 0.028 and 0.070 ns).
+
+These margins are applied from release 1.1 on. At the clock-tree stage the
+margin puts about 10,000 endpoints under repair, which the repair cannot all
+lift, and the flow adds 9,662 cells before routing against 5,826 at the
+margins of release 1.0 (runs 27f and 27a). Run 27f, the flow with these
+margins at seed 1, drifted 1.679, 1.749, 1.481 and 0.047 ns against
+sign-off's extraction, each inside its margin, with sign-off setup at +1.304
+ns at ss. The release run measures them again (runs table).
 
 13.4 Hand-off views
 -------------------

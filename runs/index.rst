@@ -47,6 +47,12 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 25c  23   route         +1.246  0.0      +0.090   2,028     0    n/a           n/a            1.456   as 25a, seed 3, one thread
 25d  23   route         +1.416  0.0      +0.092   6,593     0    n/a           n/a            1.456   as 25a, seed 4, one thread
 26   23   ECO           +1.234  0.0      +0.099   958       0    86,159        45.2% / n/a    1.456   every global route without critical nets; layer RC fit 6.10% (open)
+27a  23   sign-off      +1.403  0.0      +0.099   524       0    n/a           n/a            1.456   runs 24 to 26 joined, margins of release 1.0, seed 1
+27b  23   route         +0.907  0.0      +0.090   1,594     0    n/a           n/a            1.456   as 27a, seed 2, 3 threads, by hand
+27c  23   route         +1.042  0.0      +0.103   1,940     0    n/a           n/a            1.456   as 27a, seed 3
+27d  23   route         +1.117  0.0      +0.099   5,508     0    n/a           n/a            1.456   as 27a, seed 4
+27e  23   route         +1.402  0.0      +0.092   2,023     0    n/a           n/a            1.456   as 27a, seed 5
+27f  23   sign-off      +1.304  0.0      +0.106   4,207     0    n/a           n/a            1.456   as 27a with the margins of the bound over 27a to 27e; ECO keep rule
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and
