@@ -48,7 +48,7 @@ step early signoff run signoff/htt_tunnel.toml --early build/place/htt_tunnel.de
 
 # Clock tree, global and detailed route, and the ECO stage
 step route make route THREADS="$threads"
-step route_targets tclsh scripts/route_check.tcl build/route/summary.txt
+step route_targets tclsh scripts/route_check.tcl build/route/summary.txt before_eco
 step eco make eco THREADS="$threads"
 step eco_targets tclsh scripts/route_check.tcl build/eco/summary.txt
 

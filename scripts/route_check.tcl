@@ -3,9 +3,14 @@
 # Route stage summary against its targets
 # ==============================================================================
 #
-# Usage: tclsh scripts/route_check.tcl [SUMMARY]
+# Usage: tclsh scripts/route_check.tcl [SUMMARY [before_eco]]
 
 set summary [expr {[llength $argv] ? [lindex $argv 0] : "build/route/summary.txt"}]
+
+# Before the ECO stage, slew and load misses are reported but do not fail,
+# because that stage mends them and its own summary is held to every bound.
+set before_eco [expr {[lindex $argv 1] eq "before_eco"}]
+set eco_items {"slew violations" "capacitance violations"}
 if {![file exists $summary]} {
     puts "FAIL  route summary $summary is missing"
     exit 1
@@ -34,6 +39,10 @@ foreach {label bound limit} $items {
         continue
     }
     if {($bound eq "max" && $value > $limit) || ($bound eq "min" && $value < $limit)} {
+        if {$before_eco && $label in $eco_items} {
+            puts "NOTE  $label: $value, left to the ECO stage"
+            continue
+        }
         puts "FAIL  $label: $value (the bound is $bound $limit)"
         incr failures
     } else {
