@@ -53,6 +53,7 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 27d  23   route         +1.117  0.0      +0.099   5,508     0    n/a           n/a            1.456   as 27a, seed 4
 27e  23   route         +1.402  0.0      +0.092   2,023     0    n/a           n/a            1.456   as 27a, seed 5
 27f  23   sign-off      +1.304  0.0      +0.106   4,207     0    n/a           n/a            1.456   as 27a with the margins of the bound over 27a to 27e; ECO keep rule
+28   23   sign-off      +1.304  0.0      +0.106   8,467     0    87,469        45.4% / n/a    1.456   release 1.1 from a fresh clone of bea9a17; clock slew at tt fails
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and
