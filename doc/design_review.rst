@@ -209,6 +209,15 @@ F6   medium    The ``clk`` tree's insertion delay is 5.06    Leaves of 24 regist
                of padding on the average register.
 ===  ========  ============================================  ==============================================  =========================================
 
+The change did not hold on the release layout. Sign-off of run 28 gives a
+mean ``clk`` arrival of 5.510 ns at ss against 5.058 ns in run 22, port skew
+0.404 ns against 0.381 ns, clock power 33.3 mW against 32.9 mW, and a clock
+pin slew of 157.6 ps at tt on 16 of 27,073 pins, over the 150 ps limit,
+against 118.6 ps. Run 24 had measured leaves of 24 registers on run 22's
+placement only. The placement of run 28 differs (ports timed against the
+expected tree, the new margins), and what lengthened its tree was not traced.
+F6 stays open, with the clock slew miss listed.
+
 6. Review of the macros along the edges
 =======================================
 

@@ -1041,6 +1041,12 @@ the global route with the router on long nets. The 3.96% of the copy did not
 carry over to a layout routed that way, so the release keeps the platform's
 values and the target stays open.
 
+The released flow was fitted twice more. On run 27a the fit reached 5.33%
+worst (mean 1.22%, 4 of 200 paths over 5%, platform values 10.10% on the
+same route), and on the release layout (run 28) 6.64% (30 over). Both stay
+above the bound, for the cause given above, and the release keeps the
+platform's values.
+
 13.3 Stage margins
 ------------------
 
@@ -1166,7 +1172,8 @@ lift, and the flow adds 9,662 cells before routing against 5,826 at the
 margins of release 1.0 (runs 27f and 27a). Run 27f, the flow with these
 margins at seed 1, drifted 1.679, 1.749, 1.481 and 0.047 ns against
 sign-off's extraction, each inside its margin, with sign-off setup at +1.304
-ns at ss. The release run measures them again (runs table).
+ns at ss. The release run (run 28) measured the same drift, each inside its
+margin.
 
 13.4 Hand-off views
 -------------------
