@@ -22,6 +22,10 @@ parasitics. Release 1.1 has the outline, pins, macros and power grid of
 release 1.0. Its clock tree, placement and routing differ, and with them the
 clock arrival, timing and views.
 
+Release 1.1 is not signed off. Its sign-off failed the clock pin slew at tt
+(157.6 ps against 150 ps on 16 of 27,073 clock pins), and the outline goal is
+open, as in release 1.0.
+
 1. Outline and pins
 ===================
 
