@@ -100,6 +100,10 @@ Not checked
 
 The clock tree of run 28 is 0.45 ns longer than run 22's, against the 0.06
 ns shorter that run 24 measured for leaves of 24 registers on run 22's
-placement; the difference between the two placements was not traced. The
+placement. The stage reports point at the clock-tree stage's setup repair at
+the new 3.380 ns margin (10,014 endpoints): after that stage the mean early
+arrival at ss was 4.846 ns with 0.613 ns of spread in run 27f, against 4.096
+to 4.210 ns and 0.176 to 0.420 ns in runs 27b and 27c at the margins of
+release 1.0. Which repair moves displaced the tree was not traced, and the
 clock slew miss is not mended. Paths through the SRAMs, their power and their
 share of the drop are estimates on typical views.
