@@ -214,11 +214,13 @@ mean ``clk`` arrival of 5.510 ns at ss against 5.058 ns in run 22, port skew
 0.404 ns against 0.381 ns, clock power 33.3 mW against 32.9 mW, and a clock
 pin slew of 157.6 ps at tt on 16 of 27,073 pins, over the 150 ps limit,
 against 118.6 ps. Run 24 had measured leaves of 24 registers on run 22's
-placement only. In the released flow the clock-tree stage's setup repair at
-its 3.380 ns margin put 10,014 endpoints under repair after the tree was
-built, and the tree came out longer and wider: 4.846 ns mean early arrival
-and 0.613 ns spread at ss after that stage in run 27f, against 4.096 to 4.210
-ns and 0.176 to 0.420 ns in runs 27b and 27c at the margins of release 1.0.
+placement only. On the placement of the released flow, at the new 2.353 ns
+placement margin, the tree came out longer and wider: 4.846 ns mean early
+arrival and 0.613 ns spread at ss after the tree stage in run 27f, against
+4.449 ns and 0.244 ns on the same seed's placement at the 2.234 ns margin of
+release 1.0. The tree stage rerun at its old margin on run 27f's placement
+gave the same arrivals, so the tree stage's repair is not the cause; what in
+the placement lengthens the tree was not traced.
 F6 stays open, with the clock slew miss listed.
 
 6. Review of the macros along the edges

@@ -100,10 +100,12 @@ Not checked
 
 The clock tree of run 28 is 0.45 ns longer than run 22's, against the 0.06
 ns shorter that run 24 measured for leaves of 24 registers on run 22's
-placement. The stage reports point at the clock-tree stage's setup repair at
-the new 3.380 ns margin (10,014 endpoints): after that stage the mean early
-arrival at ss was 4.846 ns with 0.613 ns of spread in run 27f, against 4.096
-to 4.210 ns and 0.176 to 0.420 ns in runs 27b and 27c at the margins of
-release 1.0. Which repair moves displaced the tree was not traced, and the
-clock slew miss is not mended. Paths through the SRAMs, their power and their
+placement. On the placement at the new 2.353 ns margin the tree came out
+longer and wider: 4.846 ns mean early arrival and 0.613 ns spread at ss after
+the tree stage in run 27f, against 4.449 ns and 0.244 ns when the same seed
+was placed at the 2.234 ns margin of release 1.0 and its tree built (both
+stages by hand at 4 threads). The tree stage rerun at its old 1.797 ns margin
+on run 27f's placement gave the same arrivals as at 3.380 ns. What in the
+placement lengthens the tree was not traced, and the clock slew miss is not
+mended. Paths through the SRAMs, their power and their
 share of the drop are estimates on typical views.
