@@ -59,7 +59,11 @@ main lines of the report:
     SIGNOFF FAIL htt_tunnel (not signed off): 28 passed; failed: clocks; open: goals; not applicable: frozen, levels, faults, record
 
 The clock slew miss was not in the pending list at the time of the run, so
-the verdict is FAIL; it is listed now, with its cause. The following table
+the verdict is FAIL; it is listed now, with its cause. ``signoff run
+--release`` on the same build (own output folder) ended in SIGNOFF FAIL (exit
+1): 29 groups passed, ``record`` included (17 of 17 figures within 2% of
+``runs/signoff.csv``), and ``clocks`` and ``goals`` failed, since the release
+bars allow nothing open. The following table
 compares run 28 with run 22, from sign-off's figures.
 
 ================================  ==============  ==============
