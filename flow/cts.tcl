@@ -64,6 +64,7 @@ set cts_tool_options {}
 if {[file exists tools/cts_options.tcl]} {
     source tools/cts_options.tcl
 }
+set_max_transition -clock_path $cts_max_slew [all_clocks]
 clock_tree_synthesis -buf_list $clock_cells -root_buf $cts_root_cell \
     -sink_clustering_size $cts_cluster_size {*}$cts_tool_options
 

@@ -329,9 +329,20 @@ set cts_macro_cell    sky130_fd_sc_hd__clkbuf_16
 # Registers under one leaf buffer. The branch below a clock gate is the
 # deepest of the tree, and every other branch is padded to it. With 12
 # registers a leaf, a gate's 68 registers took three levels below it, and
-# with 24 they take two. Fewer than the tree builder takes by itself keep
-# the clock pin slew under 150 ps at the typical corner.
+# with 24 they take two. The clock pin slew is held by the tree's slew aim
+# below, since leaves of 24 alone broke it once routed (run 28).
 set cts_cluster_size  24
+
+# Slew that the tree aims at on clock pins, set as the clock path's transition
+# limit in the tree stage alone, in ns at ss on placement parasitics.
+# Sign-off holds register clock pins to 150 ps at tt, which is about 240 ps
+# at ss on the same wires (run 28: 256.6 ps at ss where tt read 157.6 ps).
+# Without an aim the tree builder took its own from the libraries (163 ps),
+# left leaves of 24 registers spread over up to 200 um on the gated branches
+# at up to 199 ps, and routing added another 30% (run 28). At 0.18 ns it
+# aims at 139 ps, and the worst clock pin, a clock gate's, reads 167 ps at
+# the tree stage and 123 ps at tt once routed (run 29).
+set cts_max_slew      0.18
 
 # Skew limit of the tree in ns, which also bounds the skew that the tree
 # builder spends on timing. Registers on port paths must stay within 0.3 ns
