@@ -223,6 +223,22 @@ gave the same arrivals, so the tree stage's repair is not the cause; what in
 the placement lengthens the tree was not traced.
 F6 stays open, with the clock slew miss listed.
 
+Run 29 traced the slew miss to the tree builder's slew aim. With no
+transition limit on the clock path it aims leaves at 162.8 ps at ss, taken
+from the libraries; leaves of 24 registers then reached 199 ps at ss on the
+tree stage's estimate, and routing added 29%. The flow now sets a transition
+limit of 0.18 ns on the clock path in the tree stage alone, which the builder
+aims at 139 ps. On run 28's placement the tree then has 4,810 buffers in 23
+levels, a mean early arrival of 4.348 ns at ss after the tree stage against
+4.846 ns, and, once routed, every clock pin at most 110.2 ps at tt on the
+registers and 122.9 ps on the clock gates (a scratch extraction; run 29,
+adopted as run 29b). A bound of 80 um on a leaf's span gave a shorter tree
+still (4.620 ns mean arrival and 0.208 ns port skew at sign-off, run 29a),
+but kept the registers only 8.4 ps under the limit and the gates' pins at
+197 ps, and was not adopted. The trials show no order between the settings
+and the tree's length, so how far the shorter tree holds on another
+placement is not known.
+
 6. Review of the macros along the edges
 =======================================
 

@@ -454,6 +454,13 @@ gate's output net eight times the weight of a data net, so that the
 registers of one gate stay together rather than spreading along their data
 buses.
 
+Sign-off holds every register clock pin to 150 ps at tt, about 240 ps at ss
+on the same wires. The tree stage sets a transition limit of 0.18 ns on the
+clock path in its own session, so that the tree builder aims the leaves at
+139 ps on placement parasitics and leaves room for what routing adds (29% in
+run 28). Later stages read the constraints without it. Run 29 gives the
+trials behind the value.
+
 9.6 Channel budget
 ------------------
 

@@ -54,6 +54,8 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 27e  23   route         +1.402  0.0      +0.092   2,023     0    n/a           n/a            1.456   as 27a, seed 5
 27f  23   sign-off      +1.304  0.0      +0.106   4,207     0    n/a           n/a            1.456   as 27a with the margins of the bound over 27a to 27e; ECO keep rule
 28   23   sign-off      +1.304  0.0      +0.106   8,467     0    87,469        45.4% / n/a    1.456   release 1.1 from a fresh clone of bea9a17; clock slew at tt fails
+29a  23   sign-off      +1.515  0.0      +0.105   2,658     0    n/a           n/a            1.456   run 28's placement, leaves at most 80 um across; clocks, slack, electrical only
+29b  23   ECO           +1.364  0.0      +0.088   942       0    n/a           n/a            1.456   run 28's placement, tree aimed at 0.18 ns clock pin slew (adopted)
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and
