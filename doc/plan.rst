@@ -1054,6 +1054,18 @@ same route), and on the release layout (run 28) 6.64% (30 over). Both stay
 above the bound, for the cause given above, and the release keeps the
 platform's values.
 
+Release 1.2's layout (run 30) reached 6.22% (mean 1.32%, 6 over). On it the
+new route as the estimate lays it was 1.37 times the routed length, 1.63
+times on met4, and part of that is the router's own estimate model, which
+leads estimated wires round places it takes as closed: three straight met4
+nets that the router routed along their global routes were laid about 1.5
+times as long. Under the router's plain model the estimate lays the global
+routes as they stand, 1.06 times the routed length, but the fit on the same
+layout was worse, 7.18% with 11 paths over (run 31), because what the
+values cannot follow is how far each long net departs from its global route
+in the router, not the mean length. The flow keeps the default model, and
+the target stays open.
+
 13.3 Stage margins
 ------------------
 
@@ -1181,6 +1193,18 @@ margins at seed 1, drifted 1.679, 1.749, 1.481 and 0.047 ns against
 sign-off's extraction, each inside its margin, with sign-off setup at +1.304
 ns at ss. The release run (run 28) measured the same drift, each inside its
 margin.
+
+Release 1.2 (run 30) keeps run 28's placement and builds a new tree. Its
+drift was 2.677, 2.262, 1.496 and 0.081 ns, and the placement drift exceeds
+its margin. The excess lies on the recovery checks of reset pins alone: the
+route stage's repair on the global routes buffered the reset net in series
+(12 buffers on the worst path), their sign-off slack fell from 4.374 to
+2.174 ns, and 91 of them joined the 1,000 endpoints worst at sign-off. The
+other endpoints drift at most 1.859 ns. The miss is listed and not mended.
+Run 30 is not yet in ``runs/stage_drift.csv``: with it the bound rises to
+2.842, 3.272, 2.175 and 0.112 ns (as ``make stage_slack`` printed), which the
+flow does not apply yet, since a new margin changes the layout that release
+1.2 signs off.
 
 13.4 Hand-off views
 -------------------
