@@ -110,6 +110,10 @@ route to 2.140 ns, where run 28's route stage had taken it to 4.380 ns. The
 other endpoints drift at most 1.859 ns at placement. The miss is now listed
 (``stage_margins``) and not mended; recovery itself passes with 2.073 ns.
 
+``make flow_release`` then collected the set-up, the cell lists, the layer
+RC report with its rejected values, and the stage margins with the drift
+behind them into the release build's ``flow_release`` folder.
+
 Not checked
 -----------
 
