@@ -221,7 +221,7 @@ arrival and 0.613 ns spread at ss after the tree stage in run 27f, against
 release 1.0. The tree stage rerun at its old margin on run 27f's placement
 gave the same arrivals, so the tree stage's repair is not the cause; what in
 the placement lengthens the tree was not traced.
-F6 stays open, with the clock slew miss listed.
+F6 stayed open after release 1.1, with the clock slew miss listed.
 
 Run 29 traced the slew miss to the tree builder's slew aim. With no
 transition limit on the clock path it aims leaves at 162.8 ps at ss, taken
@@ -238,6 +238,13 @@ but kept the registers only 8.4 ps under the limit and the gates' pins at
 197 ps, and was not adopted. The trials show no order between the settings
 and the tree's length, so how far the shorter tree holds on another
 placement is not known.
+
+Release 1.2 (run 30) built the adopted tree from a fresh clone. Sign-off gives
+a mean ``clk`` arrival of 4.936 ns at ss (5.058 ns in run 22, 5.510 ns in run
+28), port skew 0.335 ns, a clock pin slew of 108.4 ps at tt, and clock power
+of 39.3 mW against 32.9 and 33.3 mW, the cost of 4,810 clock buffers. F6 is
+closed on that layout, with the tree's sensitivity to its settings left as a
+weakness.
 
 6. Review of the macros along the edges
 =======================================
