@@ -14,17 +14,21 @@ and its own power grid, which the chip feeds through the block's met5 straps.
 It runs ``clk`` at 100 MHz and ``pclk`` at 40 MHz. What the block does at its
 ports is given in *Abergele-HTT tunnel core: interface*.
 
-The figures below are those of release 1.1. Each comes from run 28 (commit
-bea9a17), the release build, with its sign-off run and its hand-off views,
+The figures below are those of release 1.2. Each comes from run 30 (commit
+fbecd60), the release build, with its sign-off run and its hand-off views,
 unless the text names another source. The clock figures of section 3 were
-measured by ``make port_clock`` on run 28's routed layout and sign-off
-parasitics. Release 1.1 has the outline, pins, macros and power grid of
-release 1.0. Its clock tree, placement and routing differ, and with them the
-clock arrival, timing and views.
+measured by ``make port_clock`` on run 30's routed layout and sign-off
+parasitics. Release 1.2 has the outline, pins, macros, power grid and
+placement of release 1.1. Its clock tree is built for a clock pin slew of
+0.18 ns at ss, and with it the routing, clock arrival, timing, power and
+views differ. The mean ``clk`` arrival at ss is 4.936 ns, against 5.510 ns in
+release 1.1, so a chip timed with the views of release 1.1 must be timed
+again with those of release 1.2.
 
-Release 1.1 is not signed off. Its sign-off failed the clock pin slew at tt
-(157.6 ps against 150 ps on 16 of 27,073 clock pins), and the outline goal is
-open, as in release 1.0.
+Release 1.2 is not signed off. Its sign-off passed 29 groups and left the
+outline goal open, as in releases 1.0 and 1.1. The clock pin slew at tt,
+which release 1.1 missed, reads 108.4 ps against 150 ps, with none of the
+27,073 clock pins over.
 
 1. Outline and pins
 ===================
@@ -48,9 +52,9 @@ edge and from the south on the west edge. A south group therefore runs
 ``credit[0]`` to ``credit[2]``, ``ctl``, ``data[0]`` to ``data[127]`` and
 ``valid``.
 
-The following table gives each group's place, from the abstract of run 28
-(commit bea9a17). Positions are pin centres in um, x on the south edge and y
-on the west edge.
+The following table gives each group's place, from the abstract of run 30
+(commit fbecd60), whose pins are those of release 1.1. Positions are pin
+centres in um, x on the south edge and y on the west edge.
 
 =====  =============  =====  =====  =====  ==========  ==========
 order  group          edge   layer  pins   first       last
@@ -91,7 +95,7 @@ the abstract each strap is one pin shape along its whole length. In the layout
 each strap end carries two overlapping pin shapes, 4.0 and 1.6 um long and
 1.6 um tall, flush with the west or east die edge.
 
-The following table gives the met5 straps of run 28 (commit bea9a17), from its
+The following table gives the met5 straps of run 30 (commit fbecd60), from its
 abstract, with the pin shapes of the layout that sign-off fed. Centres are in
 um from the south edge.
 
@@ -120,21 +124,23 @@ block's share is what sign-off measured with ideal supplies on all 292 pin
 shapes of each net at the strap ends. The rest is left to the chip's grid,
 measured at the block's met5 pins and under the block's current.
 
-The following table gives the shares, from sign-off of run 28 (commit
-bea9a17), at 280.54 mW, which sign-off estimates from the testbench workload's
-activity (about 156 mA).
+The following table gives the shares, from sign-off of run 30 (commit
+fbecd60), at 286.32 mW, which sign-off estimates from the testbench workload's
+activity (about 159 mA).
 
 ========  =======  ==============  ====================
 net       limit    block           left to the chip
 ========  =======  ==============  ====================
-``VPWR``  54.0 mV  9.71 mV, 0.54%  44.3 mV, 2.46%
-``VGND``  54.0 mV  9.59 mV, 0.53%  44.4 mV, 2.47%
+``VPWR``  54.0 mV  9.79 mV, 0.54%  44.2 mV, 2.46%
+``VGND``  54.0 mV  9.67 mV, 0.54%  44.3 mV, 2.46%
 ========  =======  ==============  ====================
 
-The worst point of both nets lies in the mixed column of SRAMs, far from
-both fed edges, at ``u_buf_br.u_sram_3`` (x 1,069.3 um, y 775.0 um). The
-SRAMs have typical views only, so their share of the power, 179.77 mW in that
-estimate, is an estimate too.
+The worst point of ``VGND`` lies in the mixed column of SRAMs, far from both
+fed edges, at ``u_buf_br.u_sram_3`` (x 1,069.3 um, y 775.0 um). The worst
+point of ``VPWR`` lies in the south band, also far from both fed edges and
+below the first ``VPWR`` strap, at the clock buffer ``clkbuf_leaf_1236_clk``
+(x 1,676.2 um, y 13.6 um). The SRAMs have typical views only, so their share
+of the power, 179.77 mW in that estimate, is an estimate too.
 
 3. Clocks
 =========
@@ -145,9 +151,9 @@ estimate, is an estimate too.
 ``clk`` (10 ns) and ``pclk`` (25 ns) enter on the west edge (section 1.2) and
 are asynchronous to each other. Each drives its own tree, built from the kit's
 clock cells with a ``clkbuf_16`` at the root. The clock pins load the chip's
-trees with that buffer's input and the wire to it, 10.0 to 10.2 fF on ``clk``
-and 9.9 to 10.1 fF on ``pclk`` from ff to ss, in the timing models of run 28
-(commit bea9a17). The SRAMs' clock pins are sinks of the ``clk`` tree. Every
+trees with that buffer's input and the wire to it, 14.2 to 15.5 fF on ``clk``
+and 10.0 to 10.3 fF on ``pclk`` from ff to ss, in the timing models of run 30
+(commit fbecd60). The SRAMs' clock pins are sinks of the ``clk`` tree. Every
 crossing between the clocks lands in a synchronizer or the APB handshake
 inside the block, so the chip need not relate the two clocks.
 
@@ -156,14 +162,14 @@ registers, not from the clock pin. The chip's registers that face the block
 must therefore be clocked at the block's mean arrival. Any difference between
 the two comes out of the setup budget in one direction and out of the hold
 margin in the other. The following table gives that mean by corner, from
-``make port_clock`` on run 28's routed layout and sign-off parasitics (commit
-bea9a17). Sign-off of run 28 gives the same values.
+``make port_clock`` on run 30's routed layout and sign-off parasitics (commit
+fbecd60). Sign-off of run 30 gives the same values.
 
 ========  ============  ============  ============
 clock     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ============  ============  ============
-``clk``   5.510 ns      3.088 ns      2.064 ns
-``pclk``  0.840 ns      0.485 ns      0.338 ns
+``clk``   4.936 ns      2.747 ns      1.843 ns
+``pclk``  0.846 ns      0.488 ns      0.340 ns
 ========  ============  ============  ============
 
 3.2 Port registers
@@ -179,47 +185,47 @@ and late, so the 5% derates of the constraints are not in the figures. The
 link and bridge groups reach ``clk`` registers only, and the APB group
 reaches ``pclk`` registers only. Sign-off holds every port register within
 0.5 ns of the mean for ``clk`` and 0.75 ns for ``pclk`` in the ``func`` mode,
-and within 1.2 ns in the ``shift`` mode. Sign-off of run 28 found at most
-0.327 ns for ``clk`` and 0.010 ns for ``pclk`` in the ``func`` mode, and
-0.404 ns in the ``shift`` mode, whose ``clk`` port registers include those of
+and within 1.2 ns in the ``shift`` mode. Sign-off of run 30 found at most
+0.147 ns for ``clk`` and 0.010 ns for ``pclk`` in the ``func`` mode, and
+0.335 ns in the ``shift`` mode, whose ``clk`` port registers include those of
 the scan ports.
 
 The following table gives the figures of the ``make port_clock`` run on run
-28's layout (commit bea9a17), in ns, from ``build/port_clock/CORNER.csv``.
+30's layout (commit fbecd60), in ns, from ``build/port_clock/CORNER.csv``.
 
 ============  ===========  ========  =========  =====  =====  =====  ======
 corner        group        clock     registers  min    max    skew   offset
 ============  ===========  ========  =========  =====  =====  =====  ======
-ss_100C_1v60  ``a_rx_``    ``clk``   133        5.362  5.545  0.183  0.148
-ss_100C_1v60  ``a_tx_``    ``clk``   133        5.394  5.674  0.280  0.163
-ss_100C_1v60  ``b_rx_``    ``clk``   133        5.183  5.650  0.467  0.327
-ss_100C_1v60  ``b_tx_``    ``clk``   133        5.422  5.665  0.243  0.155
-ss_100C_1v60  ``br_in_``   ``clk``   133        5.422  5.501  0.079  0.088
-ss_100C_1v60  ``br_out_``  ``clk``   133        5.423  5.673  0.251  0.163
-ss_100C_1v60  ``apb_``     ``pclk``  77         0.834  0.849  0.015  0.010
-tt_025C_1v80  ``a_rx_``    ``clk``   133        3.011  3.128  0.117  0.077
-tt_025C_1v80  ``a_tx_``    ``clk``   133        3.032  3.182  0.150  0.094
-tt_025C_1v80  ``b_rx_``    ``clk``   133        2.887  3.189  0.301  0.200
-tt_025C_1v80  ``b_tx_``    ``clk``   133        3.036  3.173  0.136  0.085
-tt_025C_1v80  ``br_in_``   ``clk``   133        3.039  3.101  0.061  0.048
-tt_025C_1v80  ``br_out_``  ``clk``   133        3.043  3.182  0.139  0.094
-tt_025C_1v80  ``apb_``     ``pclk``  77         0.481  0.490  0.009  0.005
-ff_n40C_1v95  ``a_rx_``    ``clk``   133        2.018  2.098  0.080  0.047
-ff_n40C_1v95  ``a_tx_``    ``clk``   133        2.026  2.117  0.091  0.052
-ff_n40C_1v95  ``b_rx_``    ``clk``   133        1.927  2.130  0.203  0.137
-ff_n40C_1v95  ``b_tx_``    ``clk``   133        2.025  2.111  0.085  0.046
-ff_n40C_1v95  ``br_in_``   ``clk``   133        2.031  2.073  0.041  0.033
-ff_n40C_1v95  ``br_out_``  ``clk``   133        2.035  2.117  0.083  0.053
-ff_n40C_1v95  ``apb_``     ``pclk``  77         0.335  0.341  0.005  0.003
+ss_100C_1v60  ``a_rx_``    ``clk``   133        4.829  5.043  0.215  0.108
+ss_100C_1v60  ``a_tx_``    ``clk``   133        4.789  5.002  0.213  0.147
+ss_100C_1v60  ``b_rx_``    ``clk``   133        4.893  5.065  0.172  0.129
+ss_100C_1v60  ``b_tx_``    ``clk``   133        4.789  5.013  0.224  0.146
+ss_100C_1v60  ``br_in_``   ``clk``   133        4.854  5.002  0.149  0.082
+ss_100C_1v60  ``br_out_``  ``clk``   133        4.789  5.011  0.221  0.146
+ss_100C_1v60  ``apb_``     ``pclk``  77         0.841  0.856  0.015  0.010
+tt_025C_1v80  ``a_rx_``    ``clk``   133        2.680  2.785  0.105  0.068
+tt_025C_1v80  ``a_tx_``    ``clk``   133        2.682  2.801  0.119  0.066
+tt_025C_1v80  ``b_rx_``    ``clk``   133        2.701  2.828  0.127  0.080
+tt_025C_1v80  ``b_tx_``    ``clk``   133        2.682  2.819  0.137  0.072
+tt_025C_1v80  ``br_in_``   ``clk``   133        2.722  2.801  0.079  0.053
+tt_025C_1v80  ``br_out_``  ``clk``   133        2.682  2.795  0.113  0.065
+tt_025C_1v80  ``apb_``     ``pclk``  77         0.485  0.494  0.009  0.006
+ff_n40C_1v95  ``a_rx_``    ``clk``   133        1.786  1.856  0.069  0.056
+ff_n40C_1v95  ``a_tx_``    ``clk``   133        1.796  1.876  0.080  0.046
+ff_n40C_1v95  ``b_rx_``    ``clk``   133        1.806  1.893  0.087  0.050
+ff_n40C_1v95  ``b_tx_``    ``clk``   133        1.796  1.890  0.093  0.047
+ff_n40C_1v95  ``br_in_``   ``clk``   133        1.828  1.876  0.048  0.034
+ff_n40C_1v95  ``br_out_``  ``clk``   133        1.800  1.880  0.081  0.043
+ff_n40C_1v95  ``apb_``     ``pclk``  77         0.338  0.343  0.005  0.003
 ============  ===========  ========  =========  =====  =====  =====  ======
 
-At ss every port register lies within 0.33 ns of the mean. The largest
-offset, 0.327 ns, is an early arrival in ``b_rx_`` (5.183 ns against the mean
-of 5.510 ns), and the latest registers, in ``a_tx_``, ``b_tx_`` and
-``br_out_``, arrive up to 0.16 ns after the mean. A group's registers count
-its input and output ports together, so the receive groups include the
-registers that drive their credit outputs and the transmit groups those that
-take their credit inputs.
+At ss every port register lies within 0.15 ns of the mean. The largest
+offset, 0.147 ns, is an early arrival in ``a_tx_`` (4.789 ns against the mean
+of 4.936 ns), and ``b_tx_`` and ``br_out_`` have registers within 1 ps of it.
+The latest registers, in ``b_rx_``, arrive 0.129 ns after the mean. A group's
+registers count its input and output ports together, so the receive groups
+include the registers that drive their credit outputs and the transmit groups
+those that take their credit inputs.
 
 4. Port budgets
 ===============
@@ -250,9 +256,9 @@ In the ``func`` mode the periods are 10 ns for ``clk`` and 25 ns for
 ``pclk``, with a setup uncertainty of 0.30 and 0.75 ns, and in the ``shift``
 mode both are 40 ns with 1.20 ns. Hold uncertainty is 50 ps in both modes.
 Setup and hold at the ports are timed with 5% derates on cells and nets, and
-10% on the SRAMs. Sign-off of run 28 (commit bea9a17) met every path with
-+1.304 ns of setup slack at ss and +0.106 ns of hold slack at ff in the
-``func`` mode, and +10.797 ns of setup slack in the ``shift`` mode.
+10% on the SRAMs. Sign-off of run 30 (commit fbecd60) met every path with
++1.358 ns of setup slack at ss and +0.085 ns of hold slack at ff in the
+``func`` mode, and +11.002 ns of setup slack in the ``shift`` mode.
 
 ``rst_n`` and ``presetn`` have no budget. Each is bounded by 10 ns to every
 register, with no clock latency counted at the register, and has no hold
@@ -293,7 +299,7 @@ both high, holds ``rst_n`` and ``presetn`` high, and runs ``clk`` and
 ``pclk`` in phase at 25 MHz (40 ns). Each chain shifts from ``scan_in[k]`` to
 ``scan_out[k]`` on the rising clock edge. The macros are not scanned.
 
-The following table gives the chains of run 28 (commit bea9a17), as placement
+The following table gives the chains of run 30 (commit fbecd60), as placement
 stitched them, from the placed design's check and the scan shift simulation.
 A lockup latch adds no cycle, so each chain's shift length is its count of
 flops.
@@ -309,7 +315,7 @@ The 16 chains hold all 27,071 flops of the block. Chain 0 passes from
 ``clk`` flops to ``pclk`` flops and back through its two lockup latches. The
 SRAM wrappers deselect both ports of every macro while ``scan_en`` is high, so
 the macros neither read nor write while the chains shift. The scan shift
-simulation of run 28 found ``csb0`` and ``csb1`` of all 12 macros high at each
+simulation of run 30 found ``csb0`` and ``csb1`` of all 12 macros high at each
 of their 6,896 clock edges. The scan ports are timed against ``clk`` with
 10 ns outside the block in both modes (section 4).
 
@@ -323,8 +329,8 @@ of their 6,896 clock edges. The scan ports are timed against ``clk`` with
 ``build/handoff/`` and checks them. ``make views`` copies the abstract, the
 six timing models and the two hand-off SDCs into ``views/``, where they are
 committed, and sign-off checks the committed copies against those just built.
-The copies in ``views/`` were made on run 27f, the development run of the
-release flow, and run 28 (commit bea9a17) rebuilt them unchanged. The
+The copies in ``views/`` were made on run 29b, the trial run of the present
+clock tree, and run 30 (commit fbecd60) rebuilt them unchanged. The
 following table lists the views.
 
 ==============================  =====================================================
@@ -343,7 +349,7 @@ file                            content
 ==============================  =====================================================
 
 MODE is ``func`` or ``shift``, and CORNER is ``ss_100C_1v60``,
-``tt_025C_1v80`` or ``ff_n40C_1v95``. The abstract check passed on run 28's
+``tt_025C_1v80`` or ``ff_n40C_1v95``. The abstract check passed on run 30's
 abstract, with 917 signal pins and 2 supply pins. It fails on a pin off its
 edge or layer, a layer up to met4 left open, a supply pin without a strap
 across the die, or a met5 obstruction.
@@ -363,8 +369,8 @@ The clock-to-output arcs carry no derate. Each model states in its banner
 that its user applies 5% early and late on cell delays to them, which the
 hand-off SDC of its mode sets. The arcs of ``rst_n`` and ``presetn`` count no
 clock latency, for the bound of 10 ns from the pin that the SDC gives them.
-On run 28 (commit bea9a17) the slow ``func`` model gives ``a_tx_data[0]`` a
-clock-to-output delay of 6.92 ns and the fast one 2.45 ns, for an ideal clock
+On run 30 (commit fbecd60) the slow ``func`` model gives ``a_tx_data[0]`` a
+clock-to-output delay of 6.31 ns and the fast one 2.23 ns, for an ideal clock
 edge and the least load of their tables.
 
 6.3 Hand-off constraints
@@ -382,19 +388,19 @@ exactly one corner is loaded. It also sets the 5% early and late derate that
 the models' clock-to-output arcs need, and 10% on the SRAMs.
 
 The following table gives the arrivals, which are the same in both SDCs of
-run 28 (commit bea9a17).
+run 30 (commit fbecd60).
 
 ============  ===================  ====================
 corner        ``clk_outside`` ns   ``pclk_outside`` ns
 ============  ===================  ====================
-ss_100C_1v60  5.393                0.840
-tt_025C_1v80  2.976                0.483
-ff_n40C_1v95  1.986                0.336
+ss_100C_1v60  4.872                0.844
+tt_025C_1v80  2.687                0.485
+ff_n40C_1v95  1.798                0.337
 ============  ===================  ====================
 
 These are measured in the hand-off session on the hand-off SPEFs. For
-``clk`` they lie up to 0.117 ns (at ss) below the means of section 3.1, and
-for ``pclk`` within 2 ps of them. The resets keep their input delays on
+``clk`` they lie up to 0.064 ns (at ss) below the means of section 3.1, and
+for ``pclk`` up to 4 ps below them. The resets keep their input delays on
 ``clk`` and ``pclk`` themselves, whose arrival at the port is zero, so their
 bound runs from the pin. The bounds and hold exclusions between ``clk`` and
 ``pclk`` stand in the ``func`` SDC with the outside clocks added.
@@ -431,7 +437,7 @@ compares the worst setup and hold slack of the inputs and of the outputs of
 each port group: the six stream prefixes, ``apb_``, the scan ports and the
 resets. It fails where a model's slack differs from the block's by more than
 0.05 ns, where only one of them has a path, or where a group has no path in
-either mode. On run 28 (commit bea9a17) it passed on all 204 rows, 183 of
+either mode. On run 30 (commit fbecd60) it passed on all 204 rows, 183 of
 them with a path in both and the rest with a path in neither, such as the
 scan ports in the ``func`` mode.
 
@@ -441,24 +447,23 @@ mode and corner, in ns.
 ============  ========  =========
 corner        ``func``  ``shift``
 ============  ========  =========
-ss_100C_1v60  0.0127    0.0377
-tt_025C_1v80  0.0142    0.0142
-ff_n40C_1v95  0.0094    0.0094
+ss_100C_1v60  0.0472    0.0472
+tt_025C_1v80  0.0229    0.0229
+ff_n40C_1v95  0.0250    0.0251
 ============  ========  =========
 
-The largest is on the setup of the scan inputs at ss in the ``shift`` mode,
-where the model reads 23.5786 ns against the block's 23.6163 ns, so the model
-is the tighter. In the ``func`` mode the largest is on the setup of the
-``b_rx_`` inputs at tt (3.4288 ns in the model against 3.4430 ns). Where the
-model reads looser, it does so by at most 3 ps (hold of the ``a_tx_`` inputs
-at ss). The resets read 9.6227 ns in the model against 9.6231 ns in the block
-at ss.
+In both modes the largest is on the setup of the ``a_tx_`` inputs at ss,
+where the model reads 2.4408 ns against the block's 2.4880 ns in the
+``func`` mode, so the model is the tighter. That difference lies 2.8 ps inside
+the check's limit. Where the model reads looser, it does so by at most 3 ps
+(hold of the ``br_out_`` inputs at tt). The resets read 9.5547 ns in the model
+against 9.5551 ns in the block at ss.
 
 6.6 Known limits
 ----------------
 
 Outputs read tighter with the hand-off SDC than in sign-off's reading of the
-block's constraints, by 10% of the outside clock's arrival, which is 0.54 ns
+block's constraints, by 10% of the outside clock's arrival, which is 0.49 ns
 at ss. The outside clock takes its early arrival when it captures a setup
 check, as the chip's registers will, while the register that the block's
 constraints refer to lends its late arrival to every setup check. Run 21 measured this on run
@@ -489,7 +494,7 @@ block only at its pins.
 
 Inside the block, the 12 SRAMs stand in three rows across the north, in four
 columns, each with a 10 um halo in which no cell is placed. The following
-table gives their columns and rows in run 28 (commit bea9a17), unchanged
+table gives their columns and rows in run 30 (commit fbecd60), unchanged
 since run 14, with macro edges in um.
 
 =========================  ====================  =================  ======
@@ -505,7 +510,7 @@ B's buffer                 2,173.50 to 2,856.60                     3
 The rows span y 557.16 to 973.70, 1,040.16 to 1,456.70 and 1,523.16 to
 1,939.70 um, with channels of 66.46 um between them. The channels hold
 placement rows for the registers beside the macros. The placed design's check
-of run 28 found rows at least 40 um deep beyond the halo on every face of
+of run 30 found rows at least 40 um deep beyond the halo on every face of
 every macro (least 40.02 um) and no cell within a halo. All other logic lies
 in the south band below the south row, behind the stream ports. The bridge's
 macros are 397.5 um tall against 416.54 um for the others, and share the top
