@@ -85,7 +85,7 @@ check passed all but the listed aspect ratio (1.456:1) and utilization
 (45.4%), the scan shift passed 16 chains with all 12 macros deselected, the
 reset-unknown simulations passed, the port registers lay within 0.147 ns of
 the mean arrival at ss, and the hand-off models agreed with the block within
-0.047 ns on 184 rows (0.05 ns allowed).
+0.047 ns on the 183 of 204 rows with a path in both (0.05 ns allowed).
 
 The layer RC fit missed at 6.22% worst (mean 1.32%, 6 of 200 paths over 5%),
 listed. Run 31 fitted the same layout under the router's plain estimate
