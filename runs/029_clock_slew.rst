@@ -3,9 +3,9 @@
 .. Run 29, the clock pin slew at tt and the tree's slew aim
 .. ===========================================================================
 
-=======================================================
+========================================================
 Run 29: the clock pin slew at tt and the tree's slew aim
-=======================================================
+========================================================
 
 Release 1.1 (run 28) failed sign-off on the clock pin slew at tt: 157.62 ps
 against 150 ps on 16 of 27,073 register clock pins. Run 29 traced the miss
