@@ -1197,8 +1197,9 @@ margin.
 Release 1.2 (run 30) keeps run 28's placement and builds a new tree. Its
 drift was 2.677, 2.262, 1.496 and 0.081 ns, and the placement drift exceeds
 its margin. The excess lies on the recovery checks of reset pins alone: the
-route stage's repair on the global routes buffered the reset net in series
-(12 buffers on the worst path), their sign-off slack fell from 4.374 to
+route stage's setup repair on the global routes rebuffered the reset net in
+its second round (18 buffers on the worst path at sign-off, against 4 at
+placement), their sign-off slack fell from 4.374 to
 2.174 ns, and 91 of them joined the 1,000 endpoints worst at sign-off. The
 other endpoints drift at most 1.859 ns. The miss is listed and not mended.
 Run 30 is not yet in ``runs/stage_drift.csv``: with it the bound rises to

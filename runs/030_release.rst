@@ -103,11 +103,14 @@ and the pending list had no row for it:
 The placement is run 28's, and so is every endpoint's placement slack. The
 excess lies on the recovery checks of reset pins. Their sign-off slack fell
 from 4.374 ns in run 28 to 2.174 ns (``u_q_br.u_order.pending[26]``), which
-brought 91 of them into the 1,000 endpoints worst at sign-off: the route
-stage's repair on the global routes buffered the reset net in series, 12
-buffers on the worst path, and took that endpoint from 3.666 ns at global
-route to 2.140 ns, where run 28's route stage had taken it to 4.380 ns. The
-other endpoints drift at most 1.859 ns at placement. The miss is now listed
+brought 91 of them into the 1,000 endpoints worst at sign-off. The route
+stage's setup repair on the global routes rebuffered the reset net: the worst
+path holds 18 buffers at sign-off against 4 at placement. A replay of the
+route stage's repair rounds with a probe on that endpoint (run 32) gave
+3.666 ns at global route, 4.269 ns after round 1 and 1.928 ns after round 2's
+repair, which removed 2,063 buffers and inserted 3,128 across the design; run
+28's route stage had left the endpoint at 4.380 ns. The other endpoints
+drift at most 1.859 ns at placement. The miss is now listed
 (``stage_margins``) and not mended; recovery itself passes with 2.073 ns.
 
 ``make flow_release`` then collected the set-up, the cell lists, the layer

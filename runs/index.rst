@@ -58,6 +58,7 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 29b  23   ECO           +1.364  0.0      +0.088   942       0    n/a           n/a            1.456   run 28's placement, tree aimed at 0.18 ns clock pin slew (adopted)
 30   23   sign-off      +1.358  0.0      +0.085   942       0    87,469        45.4% / n/a    1.456   release 1.2 from a fresh clone of fbecd60; placement drift on reset pins over its margin
 31   23   layer RC      n/a     n/a      n/a      n/a       n/a  n/a           n/a            1.456   layer RC fit of run 30's layout under the router's plain estimate model: 7.18% worst
+32   23   global route  +1.325  0.0      +0.095   942       n/a  n/a           n/a            1.456   route stage's repair rounds of run 30 replayed with a probe on a reset pin; plain estimate model tried
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and
