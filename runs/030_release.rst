@@ -50,6 +50,11 @@ the listed outline goal. The main lines of the report:
             fail die_area_um2: 5.824e+06 (at most 5.32e+06) [open: ...]
     SIGNOFF OPEN htt_tunnel (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record
 
+``signoff run --release`` on the same build, with its own output folder,
+ended in SIGNOFF FAIL (exit 1): 30 groups passed, ``record`` included (17 of
+17 figures within 2% of ``runs/signoff.csv``), and ``goals`` failed on the
+outline goal alone, since the release bars allow nothing open.
+
 The clock pin slew at tt read 108.44 ps on ``u_q_br.g_entry[6].dest_q``,
 with none of the 27,073 pins over 150 ps. The following table compares run
 30 with runs 22 and 28, from sign-off's figures.
