@@ -202,6 +202,10 @@ estimate_parasitics -placement
 puts [format "clock tree   setup WNS %.3f ns, TNS %.3f ns at ss; hold WNS %.3f ns at ss, %.3f ns at ff" \
           [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] \
           [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+# The reset trees stay kept from timing repair (flow/settings.tcl). They
+# are traced again, so that buffers added to them since placement are kept
+# too; the flag stays in the database for the later stages.
+set_dont_touch [reset_tree]
 repair_timing -setup -setup_margin $cts_setup_margin
 
 # Hold repair at both corners, with the delay cells free for it alone

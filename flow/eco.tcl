@@ -212,20 +212,23 @@ proc check_net_names {} {
     }
 }
 
-# The scan enable tree, the scan port gates and the lockup outputs are kept
-# from repair, but their long wires need the slew limit repaired, so they
-# are set free for that repair alone.
+# The scan enable tree, the scan port gates, the lockup outputs and the
+# reset distribution are kept from repair, but their long wires need the
+# slew limit repaired, so they are set free for that repair alone. The
+# reset tree is traced again afterwards, so that new buffers in it are kept.
 proc repair_limits {} {
     set cells [get_cells -quiet {scan_enable_* scan_in_gate_* scan_out_gate_*}]
     set nets [concat [get_nets -of_objects [get_ports scan_en]] \
                   [get_nets -quiet {scan_enable_* scan_lockup_*}]]
     unset_dont_touch $cells
     unset_dont_touch $nets
+    unset_dont_touch [reset_tree]
     unset_case_analysis [get_ports $::case_ports]
     repair_design -slew_margin $::route_slew_margin -cap_margin $::route_slew_margin
     read_sdc $::func_sdc
     set_dont_touch $cells
     set_dont_touch $nets
+    set_dont_touch [reset_tree]
 }
 
 # Hold repair pads thousands of endpoints that meet the margin narrowly, and

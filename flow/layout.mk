@@ -46,7 +46,7 @@ PLACE_SEED ?=
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/htt_tunnel.odb
 $(PLACE_DIR)/inputs.sha: STAGE_COMMAND = $(PNR_RUN) flow/place.tcl $(shell $(PNR_VERSION)) seed=$(PLACE_SEED)
 $(PLACE_DIR)/inputs.sha: STAGE_INPUTS = $(FLOORPLAN_DIR)/inputs.sha flow/settings.tcl flow/place.tcl \
-    flow/scan_stitch.tcl $(FUNC_SDC) constraints/common.sdc $(wildcard flow/layer_rc.tcl) \
+    flow/scan_stitch.tcl flow/reset_tree.tcl $(FUNC_SDC) constraints/common.sdc $(wildcard flow/layer_rc.tcl) \
     $(wildcard tools/place_options.tcl)
 
 $(PLACE_DIR)/htt_tunnel.odb: $(PLACE_DIR)/inputs.sha

@@ -231,6 +231,9 @@ foreach macro [$block getInsts] {
 }
 puts [format "macro outputs %5d capture registers moved beside their pins" $captures]
 
+# The reset trees come before the scan chains, which are stitched by
+# location and so follow the synchronizers to their new place
+source flow/reset_tree.tcl
 source flow/scan_stitch.tcl
 
 # Every macro input is driven from within the reach. A register or buffer
@@ -330,6 +333,10 @@ detailed_placement
 # than the clock tree stage's hold repair.
 expect_clock_tree
 set hold_cells [cell_list $kit(hold_cells)]
+
+# The reset trees, with the buffers that the slew repair added to them, are
+# kept from timing repair from here on (flow/settings.tcl)
+set_dont_touch [reset_tree]
 estimate_parasitics -placement
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $place_hold_margin

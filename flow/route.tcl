@@ -89,21 +89,25 @@ proc total_overflow {log} {
 }
 
 # The scan enable tree, the scan port gates and the lockup outputs were
-# kept from repair at placement. Their long wires break the slew limit (up
+# kept from repair at placement, and the reset distribution from the clock
+# tree on (flow/settings.tcl). Their long wires break the slew limit (up
 # to 12 ns on scan_out, 5.8 ns in the enable tree), so the limits are
 # repaired with them set free, and they are kept again before timing repair.
-proc scan_kept {} {
+# The reset tree is traced again each time, so that buffers which the limit
+# repair adds to it are kept too.
+proc repair_kept {} {
     return [concat [get_cells -quiet {scan_enable_* scan_in_gate_* scan_out_gate_*}] \
-                [get_nets -of_objects [get_ports scan_en]] [get_nets -quiet {scan_enable_* scan_lockup_*}]]
+                [get_nets -of_objects [get_ports scan_en]] [get_nets -quiet {scan_enable_* scan_lockup_*}] \
+                [reset_tree]]
 }
 
 proc repair_limits {} {
-    set kept [scan_kept]
+    set kept [repair_kept]
     unset_dont_touch $kept
     unset_case_analysis [get_ports $::case_ports]
     repair_design -slew_margin $::route_slew_margin -cap_margin $::route_slew_margin
     read_sdc $::func_sdc
-    set_dont_touch $kept
+    set_dont_touch [repair_kept]
 }
 
 proc repair_hold {margin} {
@@ -121,11 +125,12 @@ proc route_in_detail {} {
     detailed_route {*}$options
 
     # Antenna repair leaves nets under dont_touch alone, and the long wires
-    # of the scan enable tree are among those that need diodes.
-    set kept [scan_kept]
+    # of the scan enable tree and the reset tree are among those that need
+    # diodes.
+    set kept [repair_kept]
     unset_dont_touch $kept
     repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
-    set_dont_touch $kept
+    set_dont_touch [repair_kept]
     check_placement
     detailed_route {*}$options
 }
@@ -196,10 +201,10 @@ if {$resume eq ""} {
                                      -congestion_report_file $route_dir/congestion.rpt]
         set overflow [total_overflow $route_log]
 
-        set kept [scan_kept]
+        set kept [repair_kept]
         unset_dont_touch $kept
         repair_antennas $antenna_diode -ratio_margin $antenna_margin
-        set_dont_touch $kept
+        set_dont_touch [repair_kept]
         global_connect
         estimate_parasitics -global_routing
         lappend repair_rows "[timing_row "round $round"] overflow $overflow"

@@ -293,6 +293,14 @@ set place_clock_derate    0.05
 # asks for 0.35 ns.
 set place_hold_margin     0.35
 
+# The resets are bounded from their ports with clock latency left out
+# (constraints/common.sdc), which drops the ideal latency of the register
+# that their input delay counts from, while after the tree that register's
+# propagated arrival still counts. The release 1.3 trial measured the path
+# from rst_n 5 ns optimistic at placement. At placement these ports get the
+# expected late insertion as input delay instead, by clock.
+set place_latency_free_ports {clk rst_n pclk presetn}
+
 proc expect_clock_tree {} {
     foreach {name insertion} $::place_clock_insertion {
         set clock [get_clocks $name]
@@ -300,7 +308,79 @@ proc expect_clock_tree {} {
         set_clock_latency -min [expr {$insertion - $port_side}] $clock
         set_clock_latency -max [expr {$insertion + $port_side}] $clock
         set_clock_latency -clock $clock $insertion [all_registers -clock $clock -clock_pins]
+        if {[dict exists $::place_latency_free_ports $name]} {
+            set_input_delay -clock $clock [expr {$insertion + $port_side}] \
+                [get_ports [dict get $::place_latency_free_ports $name]]
+        }
     }
+}
+
+# Reset distribution. From one synchronizer the core reset reaches about
+# 2,700 asynchronous set and reset pins across the die. Left to the slew
+# repair it became chains of buffers whose recovery checks were among the
+# worst endpoints of every stage, and which each stage's setup repair
+# rebuilt as a side effect of other paths, so that the placed slack of
+# those pins promised nothing (release 1.2 lost 2.4 ns of recovery slack in
+# the route stage's second round, plan section 13.3). Placement now builds
+# a tree for it (flow/reset_tree.tcl). From placement's timing repair on,
+# the tree's buffers and nets are kept from timing repair, and set free for
+# the slew and load repair and the antenna repair alone.
+set async_pin_names {RESET_B SET_B}
+
+# Reset trees built at placement (flow/reset_tree.tcl): pins a leaf buffer
+# drives, buffers an upper buffer drives, and the least pins for a tree
+set reset_leaf_cell     sky130_fd_sc_hd__buf_8
+set reset_upper_cell    sky130_fd_sc_hd__buf_16
+set reset_leaf_fanout   24
+set reset_upper_fanout  6
+set reset_tree_min_sinks 100
+
+# Buffers, inverters and nets from the asynchronous pins back to the first
+# driver that is neither, such as a synchronizer's test bypass mux. Port
+# nets are left out.
+proc reset_tree {} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in $::async_pin_names && [$iterm getNet] ne "NULL"} {
+                lappend queue [$iterm getNet]
+            }
+        }
+    }
+    set nets [dict create]
+    set cells [dict create]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {[dict exists $nets [$net getName]] || [llength [$net getBTerms]] > 0
+            || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        dict set nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set lib_cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
+            if {$lib_cell eq "" || !([get_property $lib_cell is_buffer]
+                                     || [get_property $lib_cell is_inverter])} {
+                continue
+            }
+            dict set cells [$inst getName] $inst
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend queue [$input getNet]
+                }
+            }
+        }
+    }
+    if {[dict size $nets] == 0} {
+        error "reset tree: no net reaches a pin named $::async_pin_names"
+    }
+    return [concat [lmap inst [dict values $cells] {sta::db_inst_to_sta $inst}] \
+                [lmap net [dict values $nets] {sta::db_net_to_sta $net}]]
 }
 
 # Net weight of a clock gate's output in global placement (1 is plain)
