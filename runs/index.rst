@@ -59,6 +59,15 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 30   23   sign-off      +1.358  0.0      +0.085   942       0    87,469        45.4% / n/a    1.456   release 1.2 from a fresh clone of fbecd60; placement drift on reset pins over its margin
 31   23   layer RC      n/a     n/a      n/a      n/a       n/a  n/a           n/a            1.456   layer RC fit of run 30's layout under the router's plain estimate model: 7.18% worst
 32   23   global route  +1.325  0.0      +0.095   942       n/a  n/a           n/a            1.456   route stage's repair rounds of run 30 replayed with a probe on a reset pin; plain estimate model tried
+33a  23   route         +0.490  0.0      +0.099   6,191     n/a  n/a           n/a            1.456   run 30's floorplan, reset net kept from timing repair after placement; not adopted
+33b  23   route         +1.541  0.0      +0.101   3,796     0    n/a           n/a            1.456   reset tree built at placement, synchronizer moved to the middle of its pins
+33c  23   route         +1.041  0.0      +0.097   2,167     0    n/a           n/a            1.456   as 33b, reset ports timed with the expected insertion at placement (adopted)
+34a  23   route         +1.041  0.0      +0.097   2,167     0    n/a           n/a            1.456   flow of b44f9eb, seed 1, 8 threads (equals 33c)
+34b  23   route         +0.953  0.0      +0.103   8,117     0    n/a           n/a            1.456   as 34a, seed 2, 4 threads
+34c  23   route         +1.307  0.0      +0.109   2,100     0    n/a           n/a            1.456   as 34a, seed 3, 4 threads
+34d  23   route         +0.911  0.0      +0.101   8,722     0    n/a           n/a            1.456   as 34a, seed 4, 4 threads
+34e  23   route         +1.331  0.0      +0.093   2,012     0    n/a           n/a            1.456   as 34a, seed 5, 4 threads
+34f  23   ECO           +0.948  0.0      +0.094   3,180     0    n/a           n/a            1.456   as 34a at the margins of the bound over 34a to 34e; not adopted
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and

@@ -7,3 +7,8 @@ run,seed,reference,place,cts,groute,route
 27c,3,route,2.014,2.886,1.887,n/a
 27d,4,route,1.875,1.825,0.961,n/a
 27e,5,route,1.591,1.576,1.698,n/a
+34a,1,route,1.370,1.473,1.265,n/a
+34b,2,route,1.668,1.668,1.528,n/a
+34c,3,route,1.241,1.260,1.154,n/a
+34d,4,route,1.577,1.612,1.521,n/a
+34e,5,route,1.382,1.423,1.084,n/a
