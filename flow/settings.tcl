@@ -339,48 +339,66 @@ set reset_upper_fanout  6
 set reset_tree_min_sinks 100
 
 # Buffers, inverters and nets from the asynchronous pins back to the first
-# driver that is neither, such as a synchronizer's test bypass mux. Port
-# nets are left out.
+# driver that is neither, such as a synchronizer's test bypass mux. A chain
+# that reaches a port is left out whole: the port's buffers are the port's,
+# and the port buffering of the route stage skips a port with a kept load.
 proc reset_tree {} {
     set block [ord::get_db_block]
-    set queue {}
-    foreach inst [$block getInsts] {
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getName] in $::async_pin_names && [$iterm getNet] ne "NULL"} {
-                lappend queue [$iterm getNet]
-            }
-        }
-    }
+    set verdicts [dict create]
     set nets [dict create]
     set cells [dict create]
-    while {[llength $queue] > 0} {
-        set net [lindex $queue end]
-        set queue [lrange $queue 0 end-1]
-        if {[dict exists $nets [$net getName]] || [llength [$net getBTerms]] > 0
-            || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        dict set nets [$net getName] $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni $::async_pin_names || [$iterm getNet] eq "NULL"} {
                 continue
             }
-            set inst [$iterm getInst]
-            set lib_cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
-            if {$lib_cell eq "" || !([get_property $lib_cell is_buffer]
-                                     || [get_property $lib_cell is_inverter])} {
-                continue
+            set net [$iterm getNet]
+            set chain_nets {}
+            set chain_cells {}
+            set kept 1
+            while {$net ne "NULL"} {
+                if {[llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL"} {
+                    set kept 0
+                    break
+                }
+                if {[dict exists $verdicts [$net getName]]} {
+                    set kept [dict get $verdicts [$net getName]]
+                    break
+                }
+                lappend chain_nets $net
+                set driver NULL
+                foreach pin [$net getITerms] {
+                    if {[$pin isOutputSignal]} {
+                        set driver $pin
+                    }
+                }
+                if {$driver eq "NULL"} {
+                    break
+                }
+                set driver_inst [$driver getInst]
+                set lib_cell [lindex [get_lib_cells -quiet [[$driver_inst getMaster] getName]] 0]
+                if {$lib_cell eq "" || !([get_property $lib_cell is_buffer]
+                                         || [get_property $lib_cell is_inverter])} {
+                    break
+                }
+                lappend chain_cells $driver_inst
+                set net [[$driver_inst getFirstInput] getNet]
             }
-            dict set cells [$inst getName] $inst
-            foreach input [$inst getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                    lappend queue [$input getNet]
+            foreach chain_net $chain_nets {
+                dict set verdicts [$chain_net getName] $kept
+                if {$kept} {
+                    dict set nets [$chain_net getName] $chain_net
+                }
+            }
+            if {$kept} {
+                foreach chain_cell $chain_cells {
+                    dict set cells [$chain_cell getName] $chain_cell
                 }
             }
         }
     }
     if {[dict size $nets] == 0} {
-        error "reset tree: no net reaches a pin named $::async_pin_names"
+        error "reset tree: no net without a port reaches a pin named $::async_pin_names"
     }
     return [concat [lmap inst [dict values $cells] {sta::db_inst_to_sta $inst}] \
                 [lmap net [dict values $nets] {sta::db_net_to_sta $net}]]
