@@ -1207,6 +1207,44 @@ Run 30 is not yet in ``runs/stage_drift.csv``: with it the bound rises to
 flow does not apply yet, since a new margin changes the layout that release
 1.2 signs off.
 
+Release 1.3 mends the placement miss at its cause. Placement builds a tree
+for the core reset (``flow/reset_tree.tcl``) after the capture registers
+move beside the macros and before the scan chains are stitched: it removes
+the buffers that global placement put on the net, splits the 2,695 pins at
+the median of the longer side of their box into groups of at most 24, each
+under a ``buf_8`` at its middle, groups those buffers by at most 6 under
+``buf_16`` cells, and moves the synchronizer's two stages and its test
+bypass mux to the pin nearest the middle of the pins' box. From
+placement's hold repair on, the tree's buffers and nets are kept from timing
+repair and set free only for the slew, load and antenna repairs, each of
+which traces the tree again. Chains that reach a port are left out, since
+the route stage's port buffering skips a port with a kept load (run 35 lost
+``rst_n``'s input buffer that way, and sign-off's electrical group failed
+on it). The worst recovery slack at placement rose from
+2.520 to 4.542 ns, and at the end from 2.073 to 4.018 ns, so the reset pins
+leave the 1,000 worst endpoints and no later repair works on them (runs 33a
+to 33c). Keeping the old chains without a tree froze their slack at 0.490
+ns (run 33a).
+
+Moving the synchronizer showed an error of the placement model on the path
+from ``rst_n``. That path is bounded from the port with clock latency left
+out, and its input delay counts from a register's clock arrival; at
+placement the bound drops that register's ideal latency, while after the
+tree its propagated arrival still counts, so placement read the path 5 ns
+optimistic (run 30 drifted 5.821 ns there, outside the worst set).
+Placement now gives the reset ports the expected late insertion as input
+delay (``place_latency_free_ports``).
+
+Runs 34a to 34e are this flow with placement seeds 1 to 5, measured against
+the route stage's extraction. Their largest drift was 1.668, 1.668 and 1.528
+ns at placement, clock tree and global route, and their own bound 1.849,
+1.864 and 1.791 ns. Run 34f at those lower margins drifted 1.725, 1.594 and
+1.552 ns, inside them by 0.12 ns or less, but added 8,522 cells before
+routing against 7,142 and lost 0.5 ns of setup in an ECO round, so the
+flow keeps the margins of runs 27a to 27e, which exceed both bounds.
+``runs/stage_drift.csv`` holds runs 34a to 34e beside runs 27a to 27e, and
+``make stage_slack`` bounds the next run over both flows.
+
 13.4 Hand-off views
 -------------------
 

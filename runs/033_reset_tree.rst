@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. 033_reset_tree.rst
-.. Runs 33 and 34, the reset tree and the drift of its flow
+.. Runs 33 to 35, the reset tree and the drift of its flow
 .. ===========================================================================
 
-=========================================================
-Runs 33 and 34: the reset tree and the drift of its flow
-=========================================================
+=======================================================
+Runs 33 to 35: the reset tree and the drift of its flow
+=======================================================
 
 Release 1.2 (run 30) missed its placement margin on the recovery checks of
 reset pins, whose buffering the route stage's setup repair rebuilt in its
@@ -127,3 +127,27 @@ the detailed-route margin still comes from the sign-off runs. The rows of
 runs 34a to 34e join ``runs/stage_drift.csv`` with the reference ``route``
 and no route figure, beside those of runs 27a to 27e, so that ``make
 stage_slack`` bounds the next run over both flows.
+
+The first release attempt and run 34g
+-------------------------------------
+
+Run 35 was ``make signoff`` at 8 threads on a fresh clone of commit
+025a0c0, the flow of runs 34a to 34e with their views. It rebuilt run 34a's
+layout exactly (sign-off's ``rebuilt``: 9 of 9), and 15 of the first 16
+sign-off groups passed, ``slack`` included, but ``electrical`` failed on
+``port_buffers``: ``rst_n`` met logic with no buffer between. The keep rule
+had traced back from the core reset synchronizer's own reset pins through
+the buffer that placement put after ``rst_n``, and the route stage's port
+buffering skips a port whose load is kept. The run was stopped 25 minutes
+into sign-off, since its layout could not be released.
+
+Commit 2742a80 leaves out of the rule every chain that reaches a port. Run
+34g is run 34a's flow with that rule, at 8 threads: ``rst_n`` has its input
+buffer again, ``signoff run --only electrical`` passed 19 of 19, and the
+drift against the route stage's extraction was 1.571, 1.258, 1.240 and
+0.001 ns, each inside its margin. The change also alters what placement's
+repair may touch on the ``rst_n`` and ``presetn`` chains, so the placement
+and everything after it differ from run 34a's: 9,178 cells added before
+routing against 7,142, extracted setup +1.047 ns, worst recovery on the
+tree's pins 4.560 ns at placement and 3.636 ns at the end. Runs 34a to 34e
+ran with the earlier rule; the two rules differ only on those chains.

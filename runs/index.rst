@@ -68,6 +68,8 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 34d  23   route         +0.911  0.0      +0.101   8,722     0    n/a           n/a            1.456   as 34a, seed 4, 4 threads
 34e  23   route         +1.331  0.0      +0.093   2,012     0    n/a           n/a            1.456   as 34a, seed 5, 4 threads
 34f  23   ECO           +0.948  0.0      +0.094   3,180     0    n/a           n/a            1.456   as 34a at the margins of the bound over 34a to 34e; not adopted
+34g  23   route         +1.047  0.0      +0.102   1,975     0    n/a           n/a            1.456   as 34a with the keep rule that leaves port chains alone (2742a80)
+35   23   sign-off      n/a     n/a      n/a      2,167     0    n/a           n/a            1.456   release attempt from a fresh clone of 025a0c0; electrical fails on rst_n's port buffer, stopped
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and
