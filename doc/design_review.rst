@@ -246,6 +246,15 @@ of 39.3 mW against 32.9 and 33.3 mW, the cost of 4,810 clock buffers. F6 is
 closed on that layout, with the tree's sensitivity to its settings left as a
 weakness.
 
+Release 1.3 (run 36) builds the tree with the same settings on a new
+placement, the one that the reset tree gives. Sign-off gives a mean ``clk``
+arrival of 6.138 ns at ss, 1.2 ns above release 1.2's, from a tree of 29
+levels and 3,681 buffers (23 levels and 4,810 buffers in run 30), port
+skew 0.237 ns, a clock pin slew of 118.3 ps at tt, and clock power of 41.8
+mW. The extra levels are padding near the leaves that balances every
+branch to the deepest, and what makes that branch deeper on this placement
+was not traced. F6 is open again on release 1.3.
+
 6. Review of the macros along the edges
 =======================================
 

@@ -1066,6 +1066,13 @@ values cannot follow is how far each long net departs from its global route
 in the router, not the mean length. The flow keeps the default model, and
 the target stays open.
 
+Release 1.3's layout (run 36) reached 10.23% (mean 3.04%, 40 over), with
+the platform's values at 12.33% on the same route. Its worst paths are
+short bridge inputs into ``u_rx_br.in_data`` with 1.0 to 1.6 ns of data
+path, which err by up to 10% in both directions, and the fit holds met2 and
+met3 capacitance at the top of their ranges and met4 at the bottom. The
+target stays open.
+
 13.3 Stage margins
 ------------------
 
@@ -1244,6 +1251,13 @@ routing against 7,142 and lost 0.5 ns of setup in an ECO round, so the
 flow keeps the margins of runs 27a to 27e, which exceed both bounds.
 ``runs/stage_drift.csv`` holds runs 34a to 34e beside runs 27a to 27e, and
 ``make stage_slack`` bounds the next run over both flows.
+
+Release 1.3 (run 36, commit cbb4fc7) drifted 1.528, 1.247, 1.229 and 0.096
+ns against sign-off's extraction, each inside its margin. No pin of the
+reset tree is among the 1,000 worst endpoints, the worst recovery slack on
+the tree's pins is 3.769 ns at sign-off, and the largest placement drift
+lies on a data path. The detailed-route drift comes within 0.007 ns of its
+margin, and the bound over the sign-off runs with run 36 rises to 0.127 ns.
 
 13.4 Hand-off views
 -------------------

@@ -70,6 +70,7 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 34f  23   ECO           +0.948  0.0      +0.094   3,180     0    n/a           n/a            1.456   as 34a at the margins of the bound over 34a to 34e; not adopted
 34g  23   route         +1.047  0.0      +0.102   1,975     0    n/a           n/a            1.456   as 34a with the keep rule that leaves port chains alone (2742a80)
 35   23   sign-off      n/a     n/a      n/a      2,167     0    n/a           n/a            1.456   release attempt from a fresh clone of 025a0c0; electrical fails on rst_n's port buffer, stopped
+36   23   sign-off      +1.119  0.0      +0.098   1,975     0    87,451        45.5% / n/a    1.456   release 1.3 from a fresh clone of cbb4fc7; every stage margin covered, clk tree 6.138 ns
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and
