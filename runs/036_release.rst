@@ -52,7 +52,11 @@ the listed outline goal. The main lines of the report:
             fail die_area_um2: 5.824e+06 (at most 5.32e+06) [open: ...]
     SIGNOFF OPEN htt_tunnel (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record
 
-RELEASE_RUN
+``signoff run --release`` on the same build, with its own output folder,
+ended in SIGNOFF FAIL (exit 1): 30 groups passed, ``record`` included (17 of
+17 figures within 2% of ``runs/signoff.csv`` as run 36 recorded them), and
+``goals`` failed on the outline goal alone, since the release bars allow
+nothing open.
 
 The following table compares run 36 with runs 22 and 30, from sign-off's
 figures.
