@@ -37,9 +37,8 @@ set clock_cells [cell_list $kit(clock_cells)]
 set hold_cells  [cell_list $kit(hold_cells)]
 set_dont_use [concat [cell_list $kit(dont_use)] $hold_cells]
 
-# A tree builder may balance the SRAM clock pins on a branch of their own,
-# apart from the registers beside them. The pins leave the clock net while
-# the trees are built and join the register tree afterwards.
+# SRAM clock pins, which stay clock sinks but are no neighbours to keep in
+# place
 set macro_clock_pins {}
 foreach macro [$block getInsts] {
     set master [$macro getMaster]
@@ -47,17 +46,69 @@ foreach macro [$block getInsts] {
         continue
     }
     foreach lib_pin [get_lib_pins [$master getName]/*] {
-        if {![get_property $lib_pin is_clock]} {
-            continue
-        }
-        set iterm [$macro findITerm [get_name $lib_pin]]
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [llength [$net getBTerms]] == 1} {
-            lappend macro_clock_pins $iterm [[lindex [$net getBTerms] 0] getName]
-            $iterm disconnect
+        if {[get_property $lib_pin is_clock]} {
+            lappend macro_clock_pins [$macro findITerm [get_name $lib_pin]]
         }
     }
 }
+
+# =============================================================================
+# Clock roots by region
+# =============================================================================
+
+# All but about 400 sinks of clk sit in the south band, and the rest beside
+# the macros up to the north edge. Over one set of sinks the tree builder
+# put its first branch in the middle of the die, among the macro rows, and
+# every branch to the band ran from the south-west entry up there and back
+# (5.5 mm of clock path to a register 1.2 mm from the entry, run 36). The
+# band and the macro rows therefore get a root buffer each on the port net.
+# The builder moves each root to the middle of its region, builds a tree
+# below it and balances the two (run 37).
+set dbu [$block getDefUnits]
+set band_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set band_top [expr {min($band_top, [[$inst getBBox] yMin] - round($macro_halo * $dbu))}]
+    }
+}
+
+set clock_port [$block findBTerm $cts_split_clock]
+set clock_net [$clock_port getNet]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set band_pins {}
+set macro_row_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[lindex [centre [[$iterm getInst] getBBox]] 1] < $band_top} {
+        lappend band_pins $name
+    } else {
+        lappend macro_row_pins $name
+    }
+}
+
+# Kept cells on the clock net, the scan lockup latches, are set free while
+# their clock pins move.
+set kept_loads {}
+foreach pin [concat $band_pins $macro_row_pins] {
+    set inst [[$block findITerm $pin] getInst]
+    if {[$inst isDoNotTouch]} {
+        lappend kept_loads [$inst getName]
+    }
+}
+unset_dont_touch [get_cells $kept_loads]
+
+set root_x [expr {double([$port_box xMax]) / $dbu + $cts_root_offset}]
+set root_y [expr {double([$port_box yMin]) / $dbu}]
+foreach {region pins} [list band $band_pins macro_rows $macro_row_pins] {
+    insert_buffer -buffer_cell $cts_root_cell -load_pins [get_pins $pins] \
+        -location [list $root_x $root_y] \
+        -buffer_name clock_root_$region -net_name clock_root_${region}_net
+    puts [format "clock root   %-10s %6d sinks" $region [llength $pins]]
+}
+set_dont_touch [get_cells $kept_loads]
 
 # Options that only the team's router takes come from its hook in tools/
 set cts_tool_options {}
@@ -67,99 +118,6 @@ if {[file exists tools/cts_options.tcl]} {
 set_max_transition -clock_path $cts_max_slew [all_clocks]
 clock_tree_synthesis -buf_list $clock_cells -root_buf $cts_root_cell \
     -sink_clustering_size $cts_cluster_size {*}$cts_tool_options
-
-# Sense of a clock cell: 1 for a buffer, -1 for an inverter, 0 for a gate
-set senses [dict create]
-proc sense {master} {
-    if {![dict exists $::senses $master]} {
-        set cell [lindex [get_lib_cells -quiet */$master] 0]
-        set value 0
-        if {$cell ne "" && [get_property $cell is_buffer]} {
-            set value 1
-        } elseif {$cell ne "" && [get_property $cell is_inverter]} {
-            set value -1
-        }
-        dict set ::senses $master $value
-    }
-    return [dict get $::senses $master]
-}
-
-# Port and inversions behind a clock net, through buffers and inverters
-# alone; empty behind a clock gate
-proc clock_source {net} {
-    set inversions 0
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [list [$bterm getName] $inversions]
-        }
-        set driver [driver_iterm $net]
-        if {$driver eq "NULL"} {
-            break
-        }
-        switch -- [sense [[[$driver getInst] getMaster] getName]] {
-            1  {}
-            -1 {incr inversions}
-            default {
-                break
-            }
-        }
-        set net [[[$driver getInst] getFirstInput] getNet]
-    }
-    return {}
-}
-
-# Leaf buffers of registers that each clock reaches ungated and upright, by
-# their place
-set leaves {}
-set seen [dict create]
-foreach inst [$block getInsts] {
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [$clock getNet] eq "NULL"} {
-        continue
-    }
-    set net [$clock getNet]
-    if {[dict exists $seen $net]} {
-        continue
-    }
-    dict set seen $net 1
-    set driver [driver_iterm $net]
-    if {$driver eq "NULL" || [sense [[[$driver getInst] getMaster] getName]] != 1} {
-        continue
-    }
-    lassign [clock_source $net] source inversions
-    if {$source ne "" && $inversions % 2 == 0} {
-        lappend leaves [list [$driver getInst] $source {*}[centre [[$driver getInst] getBBox]]]
-    }
-}
-
-# Each macro clock pin gets a leaf buffer of its own beside the nearest
-# register leaf buffer and on the same parent net, so that it is clocked
-# with those registers. Hung on the register leaf itself, the wire to the
-# macro would take that leaf past the slew limit.
-set dbu [$block getDefUnits]
-foreach {iterm port} $macro_clock_pins {
-    lassign [centre [$iterm getBBox]] x y
-    set nearest {}
-    foreach leaf $leaves {
-        lassign $leaf buffer source leaf_x leaf_y
-        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-        if {$source eq $port && ($nearest eq "" || $distance < [lindex $nearest 1])} {
-            set nearest [list $buffer $distance $leaf_x $leaf_y]
-        }
-    }
-    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    if {$nearest eq ""} {
-        error "no register leaf of $port for $pin_name"
-    }
-    lassign $nearest buffer distance leaf_x leaf_y
-    set parent [[$buffer getFirstInput] getNet]
-    $iterm connect $parent
-    insert_buffer -buffer_cell $cts_macro_cell -load_pins [get_pins $pin_name] \
-        -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] \
-        -buffer_name macro_clock -net_name macro_clock_net
-    puts [format "macro clock  %-40s beside %-24s %6.1f um away, on %s" \
-              $pin_name [$buffer getName] [expr {double($distance) / $dbu}] [$parent getName]]
-}
 
 # =============================================================================
 # Timing repair

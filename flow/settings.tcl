@@ -424,8 +424,10 @@ set sram_pull      6.0
 
 set cts_root_cell     sky130_fd_sc_hd__clkbuf_16
 
-# Leaf buffer of each SRAM clock pin, which drives up to 200 um of wire
-set cts_macro_cell    sky130_fd_sc_hd__clkbuf_16
+# Clock whose sinks are split between the south band and the macro rows, and
+# the distance of the two root buffers from its port, in microns
+set cts_split_clock   clk
+set cts_root_offset   10.0
 
 # Registers under one leaf buffer. The branch below a clock gate is the
 # deepest of the tree, and every other branch is padded to it. With 12
