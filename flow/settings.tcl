@@ -273,14 +273,14 @@ set place_density  0.62
 # bound of the next run's largest drift of a stage's own setup slack above
 # sign-off's, over the 1,000 endpoints worst at sign-off, from runs 27a to
 # 27e (placement seeds 1 to 5) and, for the route stage, the sign-off runs
-# 14, 16, 22 and 27a. The flow with the reset tree (runs 34a to 34e) gives
-# lower bounds, 1.849, 1.864 and 1.791 ns; a run at those (34f) added more
-# cells before routing and kept less room, so the larger margins stay
-# (plan section 13.3).
+# 14, 16, 22, 27a and 36. The flow with the reset tree (runs 34a to 34e and
+# 36) gives lower bounds at placement, clock tree and global route; a run at
+# those (34f) added more cells before routing and kept less room, so the
+# larger margins stay (plan section 13.3).
 set place_setup_margin  2.353
 set cts_setup_margin    3.380
 set groute_setup_margin 2.301
-set route_setup_margin  0.103
+set route_setup_margin  0.127
 
 # Clock tree expected at placement. Insertion is the mean of early and late
 # arrival at the registers at ss (run 22), in ns. Port budgets count from
