@@ -71,6 +71,10 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 34g  23   route         +1.047  0.0      +0.102   1,975     0    n/a           n/a            1.456   as 34a with the keep rule that leaves port chains alone (2742a80)
 35   23   sign-off      n/a     n/a      n/a      2,167     0    n/a           n/a            1.456   release attempt from a fresh clone of 025a0c0; electrical fails on rst_n's port buffer, stopped
 36   23   sign-off      +1.119  0.0      +0.098   1,975     0    87,451        45.5% / n/a    1.456   release 1.3 from a fresh clone of cbb4fc7; every stage margin covered, clk tree 6.138 ns
+37a  23   clock tree    n/a     n/a      n/a      n/a       n/a  n/a           n/a            1.456   run 36's placement, one clock root for the south band and one for the macro rows
+37b  23   ECO           +1.409  0.0      +0.091   1,343     0    n/a           n/a            1.456   flow of f55d307: two clock roots, 19 to 23 levels (adopted)
+37c  23   layer RC      n/a     n/a      n/a      n/a       0    n/a           n/a            1.456   run 36's repaired netlist routed with the router's timing off: fit 6.27% worst
+37d  23   ECO           +0.163  0.0      +0.090   1,343     0    n/a           n/a            1.456   as 37b with the router's timing off; not adopted
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and
