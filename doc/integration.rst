@@ -14,22 +14,21 @@ and its own power grid, which the chip feeds through the block's met5 straps.
 It runs ``clk`` at 100 MHz and ``pclk`` at 40 MHz. What the block does at its
 ports is given in *Abergele-HTT tunnel core: interface*.
 
-The figures below are those of release 1.3. Each comes from run 36 (commit
-cbb4fc7), the release build, with its sign-off run and its hand-off views,
+The figures below are those of release 1.4. Each comes from run 38 (commit
+6fb4e36), the release build, with its sign-off run and its hand-off views,
 unless the text names another source. The clock figures of section 3 were
-measured by ``make port_clock`` on run 36's routed layout and sign-off
-parasitics. Release 1.3 has the outline, pins, macros and power grid of
-release 1.2. Its core reset is buffered by a tree built at placement, and the
-reset synchronizer with its test bypass mux has moved from beside the
-``rst_n`` pin to the middle of the reset pins (section 5.1). With it the
-placement, clock tree, routing, clock arrival, timing, power and views
-differ. The ``clk`` tree now has 29 levels against 23, and the mean ``clk``
-arrival at ss is 6.138 ns, against 4.936 ns in release 1.2, so a chip timed
-with the views of release 1.2 must be timed again with those of release 1.3.
+measured by ``make port_clock`` on run 38's routed layout and sign-off
+parasitics. Release 1.4 has the outline, pins, macros, power grid, placement,
+reset tree and scan chains of release 1.3. Its ``clk`` tree has two region
+roots, one for the south band and one for the macro rows (section 3.1), and
+with it the routing, clock arrival, timing, power and views differ. The
+``clk`` tree now has 19 to 23 levels against 25 to 29, and the mean ``clk``
+arrival at ss is 4.777 ns, against 6.138 ns in release 1.3, so a chip timed
+with the views of release 1.3 must be timed again with those of release 1.4.
 
-Release 1.3 is not signed off. Its sign-off passed 29 groups and left the
-outline goal open, as in releases 1.0 to 1.2. The clock pin slew at tt reads
-118.3 ps against 150 ps, with none of the 27,073 clock pins over.
+Release 1.4 is not signed off. Its sign-off passed 29 groups and left the
+outline goal open, as in releases 1.0 to 1.3. The clock pin slew at tt reads
+111.3 ps against 150 ps, with none of the 27,073 clock pins over.
 
 1. Outline and pins
 ===================
@@ -53,8 +52,8 @@ edge and from the south on the west edge. A south group therefore runs
 ``credit[0]`` to ``credit[2]``, ``ctl``, ``data[0]`` to ``data[127]`` and
 ``valid``.
 
-The following table gives each group's place, from the abstract of run 36
-(commit cbb4fc7), whose pins are those of release 1.1. Positions are pin
+The following table gives each group's place, from the abstract of run 38
+(commit 6fb4e36), whose pins are those of release 1.1. Positions are pin
 centres in um, x on the south edge and y on the west edge.
 
 =====  =============  =====  =====  =====  ==========  ==========
@@ -96,7 +95,7 @@ the abstract each strap is one pin shape along its whole length. In the layout
 each strap end carries two overlapping pin shapes, 4.0 and 1.6 um long and
 1.6 um tall, flush with the west or east die edge.
 
-The following table gives the met5 straps of run 36 (commit cbb4fc7), from its
+The following table gives the met5 straps of run 38 (commit 6fb4e36), from its
 abstract, with the pin shapes of the layout that sign-off fed. Centres are in
 um from the south edge.
 
@@ -125,22 +124,22 @@ block's share is what sign-off measured with ideal supplies on all 292 pin
 shapes of each net at the strap ends. The rest is left to the chip's grid,
 measured at the block's met5 pins and under the block's current.
 
-The following table gives the shares, from sign-off of run 36 (commit
-cbb4fc7), at 288.97 mW, which sign-off estimates from the testbench workload's
-activity (about 161 mA).
+The following table gives the shares, from sign-off of run 38 (commit
+6fb4e36), at 286.04 mW, which sign-off estimates from the testbench workload's
+activity (about 159 mA).
 
 ========  =======  ===============  ====================
 net       limit    block            left to the chip
 ========  =======  ===============  ====================
-``VPWR``  54.0 mV  10.01 mV, 0.56%  44.0 mV, 2.44%
-``VGND``  54.0 mV  9.77 mV, 0.54%   44.2 mV, 2.46%
+``VPWR``  54.0 mV  9.81 mV, 0.55%   44.2 mV, 2.45%
+``VGND``  54.0 mV  9.68 mV, 0.54%   44.3 mV, 2.46%
 ========  =======  ===============  ====================
 
 The worst point of ``VGND`` lies in the mixed column of SRAMs, far from both
 fed edges, at ``u_buf_br.u_sram_3`` (x 1,069.3 um, y 775.0 um). The worst
 point of ``VPWR`` lies in the south band, also far from both fed edges and
-below the first ``VPWR`` strap, at the clock buffer ``clkbuf_leaf_231_clk``
-(x 1,656.5 um, y 8.2 um). The SRAMs have typical views only, so their share
+below the first ``VPWR`` strap, at a leaf buffer of the band's clock tree,
+``clkbuf_leaf_108_clock_root_band_net27888`` (x 1,708.4 um, y 13.6 um). The SRAMs have typical views only, so their share
 of the power, 179.77 mW in that estimate, is an estimate too.
 
 3. Clocks
@@ -152,9 +151,13 @@ of the power, 179.77 mW in that estimate, is an estimate too.
 ``clk`` (10 ns) and ``pclk`` (25 ns) enter on the west edge (section 1.2) and
 are asynchronous to each other. Each drives its own tree, built from the kit's
 clock cells with a ``clkbuf_16`` at the root. The clock pins load the chip's
-trees with that buffer's input and the wire to it, 12.9 to 14.1 fF on ``clk``
-from ff to ss and 8.8 fF on ``pclk`` at every corner, in the timing models of
-run 36 (commit cbb4fc7). The SRAMs' clock pins are sinks of the ``clk`` tree.
+trees with that buffer's input and the wire to it, 9.1 to 9.3 fF on ``clk``
+and 10.4 to 10.8 fF on ``pclk`` from ff to ss, in the timing models of run 38
+(commit 6fb4e36). Below its root the ``clk`` tree feeds two region roots,
+each a ``clkbuf_16``, which the tree builder balanced against each other. The
+south band's root serves the registers and clock gates of the band. The macro
+rows' root serves the registers beside the macros and the 24 clock pins of the
+SRAMs, which are ordinary sinks of that tree.
 Every crossing between the clocks lands in a synchronizer or the APB
 handshake inside the block, so the chip need not relate the two clocks.
 
@@ -163,14 +166,14 @@ registers, not from the clock pin. The chip's registers that face the block
 must therefore be clocked at the block's mean arrival. Any difference between
 the two comes out of the setup budget in one direction and out of the hold
 margin in the other. The following table gives that mean by corner, from
-``make port_clock`` on run 36's routed layout and sign-off parasitics (commit
-cbb4fc7). Sign-off of run 36 gives the same values.
+``make port_clock`` on run 38's routed layout and sign-off parasitics (commit
+6fb4e36). Sign-off of run 38 gives the same values.
 
 ========  ============  ============  ============
 clock     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ============  ============  ============
-``clk``   6.138 ns      3.409 ns      2.288 ns
-``pclk``  0.903 ns      0.521 ns      0.361 ns
+``clk``   4.777 ns      2.672 ns      1.800 ns
+``pclk``  1.103 ns      0.632 ns      0.438 ns
 ========  ============  ============  ============
 
 3.2 Port registers
@@ -186,45 +189,44 @@ and late, so the 5% derates of the constraints are not in the figures. The
 link and bridge groups reach ``clk`` registers only, and the APB group
 reaches ``pclk`` registers only. Sign-off holds every port register within
 0.5 ns of the mean for ``clk`` and 0.75 ns for ``pclk`` in the ``func`` mode,
-and within 1.2 ns in the ``shift`` mode. Sign-off of run 36 found at most
-0.134 ns for ``clk`` and 0.007 ns for ``pclk`` in the ``func`` mode, and
-0.237 ns in the ``shift`` mode, whose ``clk`` port registers include those of
+and within 1.2 ns in the ``shift`` mode. Sign-off of run 38 found at most
+0.155 ns for ``clk`` and 0.006 ns for ``pclk`` in the ``func`` mode, and
+0.261 ns in the ``shift`` mode, whose ``clk`` port registers include those of
 the scan ports.
 
 The following table gives the figures of the ``make port_clock`` run on run
-36's layout (commit cbb4fc7), in ns, from ``build/port_clock/CORNER.csv``.
+38's layout (commit 6fb4e36), in ns, from ``build/port_clock/CORNER.csv``.
 
 ============  ===========  ========  =========  =====  =====  =====  ======
 corner        group        clock     registers  min    max    skew   offset
 ============  ===========  ========  =========  =====  =====  =====  ======
-ss_100C_1v60  ``a_rx_``    ``clk``   133        6.084  6.177  0.092  0.054
-ss_100C_1v60  ``a_tx_``    ``clk``   133        6.083  6.273  0.190  0.134
-ss_100C_1v60  ``b_rx_``    ``clk``   133        6.090  6.199  0.109  0.061
-ss_100C_1v60  ``b_tx_``    ``clk``   133        6.048  6.273  0.225  0.134
-ss_100C_1v60  ``br_in_``   ``clk``   133        6.079  6.215  0.136  0.076
-ss_100C_1v60  ``br_out_``  ``clk``   133        6.107  6.260  0.153  0.121
-ss_100C_1v60  ``apb_``     ``pclk``  77         0.899  0.910  0.010  0.007
-tt_025C_1v80  ``a_rx_``    ``clk``   133        3.353  3.431  0.078  0.057
-tt_025C_1v80  ``a_tx_``    ``clk``   133        3.382  3.495  0.113  0.086
-tt_025C_1v80  ``b_rx_``    ``clk``   133        3.379  3.460  0.081  0.051
-tt_025C_1v80  ``b_tx_``    ``clk``   133        3.359  3.495  0.136  0.086
-tt_025C_1v80  ``br_in_``   ``clk``   133        3.376  3.474  0.097  0.064
-tt_025C_1v80  ``br_out_``  ``clk``   133        3.396  3.490  0.094  0.080
-tt_025C_1v80  ``apb_``     ``pclk``  77         0.519  0.525  0.006  0.004
-ff_n40C_1v95  ``a_rx_``    ``clk``   133        2.242  2.292  0.050  0.046
-ff_n40C_1v95  ``a_tx_``    ``clk``   133        2.273  2.333  0.060  0.045
-ff_n40C_1v95  ``b_rx_``    ``clk``   133        2.270  2.326  0.056  0.038
-ff_n40C_1v95  ``b_tx_``    ``clk``   133        2.257  2.333  0.076  0.045
-ff_n40C_1v95  ``br_in_``   ``clk``   133        2.271  2.328  0.057  0.040
-ff_n40C_1v95  ``br_out_``  ``clk``   133        2.275  2.332  0.057  0.044
-ff_n40C_1v95  ``apb_``     ``pclk``  77         0.360  0.364  0.004  0.002
+ss_100C_1v60  ``a_rx_``    ``clk``   133        4.684  4.876  0.193  0.099
+ss_100C_1v60  ``a_tx_``    ``clk``   133        4.664  4.932  0.268  0.155
+ss_100C_1v60  ``b_rx_``    ``clk``   133        4.673  4.819  0.147  0.104
+ss_100C_1v60  ``b_tx_``    ``clk``   133        4.665  4.912  0.247  0.135
+ss_100C_1v60  ``br_in_``   ``clk``   133        4.666  4.786  0.120  0.111
+ss_100C_1v60  ``br_out_``  ``clk``   133        4.707  4.846  0.139  0.070
+ss_100C_1v60  ``apb_``     ``pclk``  77         1.100  1.109  0.009  0.006
+tt_025C_1v80  ``a_rx_``    ``clk``   133        2.611  2.745  0.134  0.073
+tt_025C_1v80  ``a_tx_``    ``clk``   133        2.624  2.771  0.147  0.099
+tt_025C_1v80  ``b_rx_``    ``clk``   133        2.629  2.707  0.079  0.044
+tt_025C_1v80  ``b_tx_``    ``clk``   133        2.625  2.737  0.112  0.065
+tt_025C_1v80  ``br_in_``   ``clk``   133        2.626  2.697  0.071  0.046
+tt_025C_1v80  ``br_out_``  ``clk``   133        2.651  2.719  0.069  0.047
+tt_025C_1v80  ``apb_``     ``pclk``  77         0.627  0.637  0.010  0.005
+ff_n40C_1v95  ``a_rx_``    ``clk``   133        1.758  1.860  0.103  0.060
+ff_n40C_1v95  ``a_tx_``    ``clk``   133        1.780  1.872  0.092  0.072
+ff_n40C_1v95  ``b_rx_``    ``clk``   133        1.778  1.826  0.049  0.026
+ff_n40C_1v95  ``b_tx_``    ``clk``   133        1.776  1.828  0.052  0.028
+ff_n40C_1v95  ``br_in_``   ``clk``   133        1.777  1.822  0.044  0.023
+ff_n40C_1v95  ``br_out_``  ``clk``   133        1.784  1.830  0.047  0.030
+ff_n40C_1v95  ``apb_``     ``pclk``  77         0.432  0.442  0.010  0.005
 ============  ===========  ========  =========  =====  =====  =====  ======
 
-At ss every port register lies within 0.14 ns of the mean. The largest
-offset, 0.134 ns, is a late arrival, which ``a_tx_`` and ``b_tx_`` share
-(6.273 ns against the mean of 6.138 ns), and ``br_out_`` comes within 13 ps
-of it. The earliest register, in ``b_tx_``, arrives 0.090 ns before the
-mean. A group's registers count its input and output ports together, so the
+At ss every port register lies within 0.16 ns of the mean. The largest
+offset, 0.155 ns, is a late arrival in ``a_tx_`` (4.932 ns against the mean
+of 4.777 ns), and ``b_tx_`` comes within 20 ps of it. The earliest register,
+also in ``a_tx_``, arrives 0.113 ns before the mean. A group's registers count its input and output ports together, so the
 receive groups include the registers that drive their credit outputs and the
 transmit groups those that take their credit inputs.
 
@@ -257,9 +259,9 @@ In the ``func`` mode the periods are 10 ns for ``clk`` and 25 ns for
 ``pclk``, with a setup uncertainty of 0.30 and 0.75 ns, and in the ``shift``
 mode both are 40 ns with 1.20 ns. Hold uncertainty is 50 ps in both modes.
 Setup and hold at the ports are timed with 5% derates on cells and nets, and
-10% on the SRAMs. Sign-off of run 36 (commit cbb4fc7) met every path with
-+1.119 ns of setup slack at ss and +0.098 ns of hold slack at ff in the
-``func`` mode, and +9.854 ns of setup slack in the ``shift`` mode.
+10% on the SRAMs. Sign-off of run 38 (commit 6fb4e36) met every path with
++1.460 ns of setup slack at ss and +0.085 ns of hold slack at ff in the
+``func`` mode, and +11.968 ns of setup slack in the ``shift`` mode.
 
 ``rst_n`` and ``presetn`` have no budget. Each is bounded by 10 ns to every
 register, with no clock latency counted at the register, and has no hold
@@ -290,13 +292,15 @@ reset        domain    chip connection
 The ``presetn`` synchronizer is placed beside its pin on the west edge. The
 ``rst_n`` synchronizer and its test bypass mux are placed near the middle of
 the core's 2,695 reset pins, which a buffer tree built at placement drives.
-Their exact place is chosen anew in each build. In run 36 (commit cbb4fc7)
-they stand at x 1,244 um, y 348 um, so the path from ``rst_n`` runs about
-1.3 mm inside the block, through the input buffer and six more buffers.
-Sign-off times it at 1.96 ns at ss, derates included, from the pin to the
-synchronizer's first stage. The model check (section 6.5) reads 8.489 ns of
-slack on it at ss against the 10 ns bound of section 4, where release 1.2,
-whose synchronizer stood 21 um from the pin, read 9.555 ns.
+Their exact place is chosen anew in each build. In run 38 (commit 6fb4e36)
+they stand, as in run 36, at x 1,244 um, y 348 um, so the path from ``rst_n``
+runs about 1.3 mm inside the block, through the input buffer and five more
+buffers to the synchronizer's first stage, and through one more to its second
+stage. Sign-off times it at ss, derates included, at 1.89 ns from the pin to
+the first stage and 2.15 ns to the second. The model check (section 6.5)
+reads 8.198 ns of slack on it at ss against the 10 ns bound of section 4, at
+the second stage, where release 1.3 read 8.489 ns and release 1.2, whose
+synchronizer stood 21 um from the pin, read 9.555 ns.
 
 A partner of a stream port must be able to count credits within 8 ``clk``
 cycles of ``rst_n`` rising (*Abergele-HTT tunnel core: interface*, section
@@ -311,7 +315,7 @@ both high, holds ``rst_n`` and ``presetn`` high, and runs ``clk`` and
 ``pclk`` in phase at 25 MHz (40 ns). Each chain shifts from ``scan_in[k]`` to
 ``scan_out[k]`` on the rising clock edge. The macros are not scanned.
 
-The following table gives the chains of run 36 (commit cbb4fc7), as placement
+The following table gives the chains of run 38 (commit 6fb4e36), as placement
 stitched them, from the placed design's check and the scan shift simulation.
 A lockup latch adds no cycle, so each chain's shift length is its count of
 flops.
@@ -327,7 +331,7 @@ The 16 chains hold all 27,071 flops of the block. Chain 0 passes from
 ``clk`` flops to ``pclk`` flops and back through its two lockup latches. The
 SRAM wrappers deselect both ports of every macro while ``scan_en`` is high, so
 the macros neither read nor write while the chains shift. The scan shift
-simulation of run 36 found ``csb0`` and ``csb1`` of all 12 macros high at each
+simulation of run 38 found ``csb0`` and ``csb1`` of all 12 macros high at each
 of their 6,896 clock edges. The scan ports are timed against ``clk`` with
 10 ns outside the block in both modes (section 4).
 
@@ -341,8 +345,8 @@ of their 6,896 clock edges. The scan ports are timed against ``clk`` with
 ``build/handoff/`` and checks them. ``make views`` copies the abstract, the
 six timing models and the two hand-off SDCs into ``views/``, where they are
 committed, and sign-off checks the committed copies against those just built.
-The copies in ``views/`` were made on run 34g, the trial run of the present
-reset tree, and run 36 (commit cbb4fc7) rebuilt them unchanged. The
+The copies in ``views/`` were made on run 37b, the trial run of the present
+clock tree, and run 38 (commit 6fb4e36) rebuilt them unchanged. The
 following table lists the views.
 
 ==============================  =====================================================
@@ -361,7 +365,7 @@ file                            content
 ==============================  =====================================================
 
 MODE is ``func`` or ``shift``, and CORNER is ``ss_100C_1v60``,
-``tt_025C_1v80`` or ``ff_n40C_1v95``. The abstract check passed on run 36's
+``tt_025C_1v80`` or ``ff_n40C_1v95``. The abstract check passed on run 38's
 abstract, with 917 signal pins and 2 supply pins. It fails on a pin off its
 edge or layer, a layer up to met4 left open, a supply pin without a strap
 across the die, or a met5 obstruction.
@@ -381,8 +385,8 @@ The clock-to-output arcs carry no derate. Each model states in its banner
 that its user applies 5% early and late on cell delays to them, which the
 hand-off SDC of its mode sets. The arcs of ``rst_n`` and ``presetn`` count no
 clock latency, for the bound of 10 ns from the pin that the SDC gives them.
-On run 36 (commit cbb4fc7) the slow ``func`` model gives ``a_tx_data[0]`` a
-clock-to-output delay of 7.69 ns and the fast one 2.74 ns, for an ideal clock
+On run 38 (commit 6fb4e36) the slow ``func`` model gives ``a_tx_data[0]`` a
+clock-to-output delay of 6.25 ns and the fast one 2.24 ns, for an ideal clock
 edge and the least load of their tables.
 
 6.3 Hand-off constraints
@@ -400,19 +404,19 @@ exactly one corner is loaded. It also sets the 5% early and late derate that
 the models' clock-to-output arcs need, and 10% on the SRAMs.
 
 The following table gives the arrivals, which are the same in both SDCs of
-run 36 (commit cbb4fc7).
+run 38 (commit 6fb4e36).
 
 ============  ===================  ====================
 corner        ``clk_outside`` ns   ``pclk_outside`` ns
 ============  ===================  ====================
-ss_100C_1v60  6.060                0.890
-tt_025C_1v80  3.337                0.510
-ff_n40C_1v95  2.237                0.353
+ss_100C_1v60  4.732                1.089
+tt_025C_1v80  2.629                0.620
+ff_n40C_1v95  1.769                0.429
 ============  ===================  ====================
 
 These are measured in the hand-off session on the hand-off SPEFs. For
-``clk`` they lie up to 0.078 ns (at ss) below the means of section 3.1, and
-for ``pclk`` up to 13 ps below them. The resets keep their input delays on
+``clk`` they lie up to 0.045 ns (at ss) below the means of section 3.1, and
+for ``pclk`` up to 14 ps below them. The resets keep their input delays on
 ``clk`` and ``pclk`` themselves, whose arrival at the port is zero, so their
 bound runs from the pin. The bounds and hold exclusions between ``clk`` and
 ``pclk`` stand in the ``func`` SDC with the outside clocks added.
@@ -449,7 +453,7 @@ compares the worst setup and hold slack of the inputs and of the outputs of
 each port group: the six stream prefixes, ``apb_``, the scan ports and the
 resets. It fails where a model's slack differs from the block's by more than
 0.05 ns, where only one of them has a path, or where a group has no path in
-either mode. On run 36 (commit cbb4fc7) it passed on all 204 rows, 183 of
+either mode. On run 38 (commit 6fb4e36) it passed on all 204 rows, 183 of
 them with a path in both and the rest with a path in neither, such as the
 scan ports in the ``func`` mode.
 
@@ -459,25 +463,28 @@ mode and corner, in ns.
 ============  ========  =========
 corner        ``func``  ``shift``
 ============  ========  =========
-ss_100C_1v60  0.0147    0.0147
-tt_025C_1v80  0.0092    0.0092
-ff_n40C_1v95  0.0020    0.0020
+ss_100C_1v60  0.0454    0.0454
+tt_025C_1v80  0.0243    0.0243
+ff_n40C_1v95  0.0071    0.0071
 ============  ========  =========
 
-In both modes the largest is on the hold of the ``a_tx_`` inputs at ss and
-tt, where the model is the looser. At ss it reads 0.6566 ns against the
-block's 0.6419 ns, 35 ps inside the check's limit. A chip that times these
-inputs with the model must therefore keep 15 ps of hold margin at ss and
-10 ps at tt. At ff the model agrees with the block within 2 ps on every
-group. Where the model reads tighter, it does so by at most 8 ps (setup of
-the ``br_in_`` outputs at ss). The resets read 8.4890 ns in the model
-against 8.4894 ns in the block at ss.
+In both modes the largest is on the setup of the ``a_tx_`` inputs at ss,
+where the model is the tighter. It reads 2.6595 ns against the block's
+2.7049 ns in the ``func`` mode, 4.6 ps inside the check's limit, and the
+``br_out_`` inputs follow with 1.4481 ns against 1.4823 ns. The model reads
+looser only on input hold. On the ``br_out_`` inputs it does so by 25.7 ps
+at ss (0.8344 ns against 0.8087 ns), 24.3 ps at tt and 6.9 ps at ff, and on
+the ``a_tx_`` inputs by 15.6 ps at ss, 9.7 ps at tt and 6.8 ps at ff. A chip
+that times these inputs with the model must therefore keep 26 ps of hold
+margin at ss, 25 ps at tt and 7 ps at ff. At ff the model agrees with the
+block within 7.1 ps on every group. The resets read 8.1965 ns in the model
+against 8.1981 ns in the block at ss.
 
 6.6 Known limits
 ----------------
 
 Outputs read tighter with the hand-off SDC than in sign-off's reading of the
-block's constraints, by 10% of the outside clock's arrival, which is 0.61 ns
+block's constraints, by 10% of the outside clock's arrival, which is 0.47 ns
 at ss. The outside clock takes its early arrival when it captures a setup
 check, as the chip's registers will, while the register that the block's
 constraints refer to lends its late arrival to every setup check. Run 21
@@ -488,9 +495,9 @@ The resets are bounded from the pin. The 10 ns cover the block alone, and the
 chip times its own reset path up to the pin. Sign-off's timer, reading the
 block's constraints, starts the same bound at the clock arrival of the
 register that they refer to, so it reports the resets with less slack than
-the hand-off views do. In run 36 sign-off reads 2.029 ns of recovery slack at
-ss from ``rst_n`` to the synchronizer's first stage, where the model check
-reads 8.489 ns.
+the hand-off views do. In run 38 sign-off reads 3.234 ns of recovery slack at
+ss from ``rst_n`` to the synchronizer's second stage, where the model check
+reads 8.198 ns.
 
 The model writer leaves out exceptions given with ``-through`` or ``-to``. At
 the ports these cover only the paths from ``rst_n`` to ``pclk`` registers,
@@ -510,7 +517,7 @@ block only at its pins.
 
 Inside the block, the 12 SRAMs stand in three rows across the north, in four
 columns, each with a 10 um halo in which no cell is placed. The following
-table gives their columns and rows in run 36 (commit cbb4fc7), unchanged
+table gives their columns and rows in run 38 (commit 6fb4e36), unchanged
 since run 14, with macro edges in um.
 
 =========================  ====================  =================  ======
@@ -526,7 +533,7 @@ B's buffer                 2,173.50 to 2,856.60                     3
 The rows span y 557.16 to 973.70, 1,040.16 to 1,456.70 and 1,523.16 to
 1,939.70 um, with channels of 66.46 um between them. The channels hold
 placement rows for the registers beside the macros. The placed design's check
-of run 36 found rows at least 40 um deep beyond the halo on every face of
+of run 38 found rows at least 40 um deep beyond the halo on every face of
 every macro (least 40.02 um) and no cell within a halo. All other logic lies
 in the south band below the south row, behind the stream ports. The bridge's
 macros are 397.5 um tall against 416.54 um for the others, and share the top
