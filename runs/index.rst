@@ -75,6 +75,7 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 37b  23   ECO           +1.409  0.0      +0.091   1,343     0    n/a           n/a            1.456   flow of f55d307: two clock roots, 19 to 23 levels (adopted)
 37c  23   layer RC      n/a     n/a      n/a      n/a       0    n/a           n/a            1.456   run 36's repaired netlist routed with the router's timing off: fit 6.27% worst
 37d  23   ECO           +0.163  0.0      +0.090   1,343     0    n/a           n/a            1.456   as 37b with the router's timing off; not adopted
+38   23   sign-off      +1.460  0.0      +0.085   1,343     0    87,451        45.5% / n/a    1.456   release 1.4 from a fresh clone of 6fb4e36; clk tree 4.777 ns, every stage margin covered
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and
