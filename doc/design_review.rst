@@ -255,6 +255,21 @@ mW. The extra levels are padding near the leaves that balances every
 branch to the deepest, and what makes that branch deeper on this placement
 was not traced. F6 is open again on release 1.3.
 
+Run 37 traced the long branch. The builder put its first branch in the
+middle of its sinks' extent, among the macro rows at (1,268, 994) um,
+although all but about 400 of the 27,000 sinks lie in the south band. Every
+branch to the band ran from the south-west entry up there and back, 5.5 mm
+of clock path to a register 1.2 mm from the entry. The tree stage now puts
+two root buffers on the port net, one for the band and one for the macro
+rows, with the SRAM clock pins as sinks of the macro-row tree (plan,
+section 9.5). On run 36's placement the tree fell from 25 to 29 levels to
+19 to 23, and from 3,681 to 3,204 buffers. Release 1.4 (run 38) gives a mean
+``clk`` arrival of 4.777 ns at ss at sign-off (6.138 ns in run 36, 4.936 ns
+in run 30), port skew 0.261 ns, a clock pin slew of 111.3 ps at tt, clock
+power of 39.0 mW, and 0.341 ns more setup slack than run 36. F6 is closed on
+that layout. The trunk from the west entry to the band's middle remains,
+about 1.8 mm and seven cells before the first branch.
+
 6. Review of the macros along the edges
 =======================================
 
@@ -338,4 +353,51 @@ R29  low       Section 8.3 gives about 3.5 mm for the        The plan gives the 
                from 3.36 mm (``b_rx`` to b.3) to 3.61 mm
                (``a_rx`` to A.0, out to the spine and
                back).
+===  ========  ============================================  ==============================================  =========================================
+
+7. Review of the clock roots
+============================
+
+The tree stage's split of ``clk`` into a root for the south band and one for
+the macro rows (plan, section 9.5) was read against the requirements and the
+plan after release 1.4 was built. The cases were worked on run 38's routed
+DEF and sign-off timing at ss and ff. Paths that cross the split met setup by
+2.238 ns or more at ss and hold by 0.158 ns or more at ff, the port
+registers lay within 0.155 ns of the mean arrival, every clock gate hangs on
+the band's tree, and the shift mode met setup by 11.968 ns. Slacks through
+the SRAMs are estimates, since their timing views are typical only. The
+balance of the two trees on another placement was not checked. The
+following table gives the findings.
+
+===  ========  ============================================  ==============================================  =========================================
+no.  severity  failing case                                  fix                                             test or run
+===  ========  ============================================  ==============================================  =========================================
+R30  medium    The split line is the lowest macro's bottom   Not mended in release 1.4, whose macros stand   None yet. Runs 23a to 23c came before the
+               edge less its halo, over every macro. With    in rows. Before the edges arrangement is built  change, so the edges arrangement needs a
+               the macros along the edges (plan, section     again, the line is to come from the             tree-stage run.
+               9.8) the bridge's fourth macro stands at y =  floorplan's south macro row, and the tree
+               58.7 um, so the line falls at 48.7 um and     stage is to stop when the band root takes a
+               nearly every band register joins the macro-   small share of the sinks.
+               row root, which brings back run 36's long
+               tree.
+R31  low       The band's top row (y = 546.72 um) crosses    None in release 1.4, since every path meets     Run 38: sign-off's timing at ff, and the
+               the split line at 547.16 um, so the cell-     timing. The next change to the tree stage is    sink lists of the two roots in the routed
+               centre test puts three band registers under   to split by placement row. Run 37's record now  DEF.
+               the macro-row root                            gives the line as the tree stage takes it.
+               (``u_rx_br.write_line[0]``,
+               ``u_q_br.u_order.wait_row[30][17]``,
+               ``u_tags.recorded[0][129]``). The least hold
+               slack into them from the band is 0.194 ns at
+               ff.
+R32  low       A sink without a placement sits at (0, 0)     The next change to the tree stage is to stop    Read from the tree stage's script, not
+               and joins the band root with no message.      on an unplaced sink of ``clk``. Placement       run.
+                                                             legalizes every cell before the tree stage, so
+                                                             the flow does not reach the case.
+R33  low       The plan said two root buffers stand on the   The plan describes the trunk and the copied     Run 38: sign-off's setup report at ss in
+               port net. In run 38 the builder copied the    root (section 9.5). No design change is         ``func``, first path.
+               band root, so there are three, and laid a     needed, since every path meets timing.
+               trunk of seven cells (about 1.37 ns at ss)
+               from the port to them. Paths between the two
+               band roots share only that trunk, about 0.13
+               ns of common-path credit.
 ===  ========  ============================================  ==============================================  =========================================

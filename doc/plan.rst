@@ -445,9 +445,23 @@ specification's 3% (54 mV at 1.8 V), counting 10 mW for each active SRAM.
 9.5 Clock tree
 --------------
 
-The clock enters on the west edge. The flow builds the tree from the kit's
-clock cells. Each macro's two clock pins join the register tree, not a
-separate macro tree.
+The clock enters on the west edge, 62 um above the south-west corner. Of the
+27,000 registers and SRAM clock pins on ``clk``, all but about 400 lie in
+the south band. The others are the registers beside the macros and the
+macros' own clock pins, spread over the upper 70% of the die. The tree stage
+puts two root buffers on the port net, one for the sinks below the south
+macro row (split 10 um below the lowest macro) and one for those above it.
+The tree builder builds a tree from the kit's clock cells below each, moves
+each root to the middle of its region, lays a buffered trunk from the port
+to them and balances the two. In run 38 the trunk has seven cells (about
+1.37 ns at ss) and the builder copied the band root once. Each macro's two clock pins are sinks of the
+macro-row tree like the registers beside them.
+
+Over one set of sinks the builder put its first branch in the middle of the
+die, among the macro rows, and every branch to the band ran up there and
+back. That gave 5.5 mm of clock path to a register 1.2 mm from the entry,
+and 6.138 ns of mean arrival at sign-off (run 36). Two roots took the tree
+on the same placement from 25 to 29 levels down to 19 to 23 (run 37).
 
 Each entry's clock gate drives about 68 registers. Global placement gives the
 gate's output net eight times the weight of a data net, so that the
@@ -1073,6 +1087,17 @@ path, which err by up to 10% in both directions, and the fit holds met2 and
 met3 capacitance at the top of their ranges and met4 at the bottom. The
 target stays open.
 
+The router lays wires by slack, and on the worst nets it put long runs on
+met1 where the global route had met3 (421 um of met1 on the port net
+``br_out_data[124]`` against 55 um in its guides). Run 36's repaired netlist
+routed again with the router's timing off fitted to 6.27% worst (11 over,
+run 37c), but the flow routed that way kept 0.980 ns of setup slack on the
+extracted wires against 1.482 ns and ended at 0.163 ns (run 37d), so the
+router keeps its timing. Release 1.4's layout (run 38, equal to run 37b's),
+with the clock tree of two roots, fitted to 8.38% (mean 2.12%, 14 over)
+against 12.96% with the platform's values. Its worst paths are still the
+bridge inputs, in both directions, so the target stays open.
+
 13.3 Stage margins
 ------------------
 
@@ -1258,6 +1283,12 @@ reset tree is among the 1,000 worst endpoints, the worst recovery slack on
 the tree's pins is 3.769 ns at sign-off, and the largest placement drift
 lies on a data path. The detailed-route drift comes within 0.007 ns of its
 margin, and the bound over the sign-off runs with run 36 rises to 0.127 ns.
+Run 36 has joined ``runs/stage_drift.csv``, and the route and ECO stages of
+release 1.4 aim at that bound. The other margins stay above their bounds.
+
+Release 1.4 (run 38, commit 6fb4e36) drifted 1.341, 1.358, 1.237 and 0.058
+ns against sign-off's extraction, each inside its margin (2.353, 3.380,
+2.301 and 0.127 ns).
 
 13.4 Hand-off views
 -------------------
