@@ -64,6 +64,16 @@ foreach macro [$block getInsts] {
 # band and the macro rows therefore get a root buffer each on the port net.
 # The builder moves each root to the middle of its region, builds a tree
 # below it and balances the two (run 37).
+#
+# The split line is the bottom of the south macro row less its halo. It
+# holds for the macros in rows alone: along the edges the lowest macro
+# stands near the south edge, and the band root would get almost no sink.
+# A sink is in the band when its placement row starts below the line, so a
+# row that crosses the line stays whole in the band.
+if {$macro_arrangement ne "rows"} {
+    error "clock roots by region split the sinks of $cts_split_clock below the south macro row,\
+           which only the rows arrangement has (MACRO_ARRANGEMENT is $macro_arrangement)"
+}
 set dbu [$block getDefUnits]
 set band_top [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
@@ -81,12 +91,21 @@ foreach iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal]} {
         continue
     }
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    if {[lindex [centre [[$iterm getInst] getBBox]] 1] < $band_top} {
+    set inst [$iterm getInst]
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+        error "clock sink $name has no placement"
+    }
+    if {[[$inst getBBox] yMin] < $band_top} {
         lappend band_pins $name
     } else {
         lappend macro_row_pins $name
     }
+}
+set sink_count [expr {[llength $band_pins] + [llength $macro_row_pins]}]
+if {$sink_count == 0 || [llength $band_pins] < $cts_band_share * $sink_count} {
+    error "the band root of $cts_split_clock would take [llength $band_pins] of $sink_count sinks,\
+           less than the share of $cts_band_share that the split assumes"
 }
 
 # Kept cells on the clock net, the scan lockup latches, are set free while

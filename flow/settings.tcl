@@ -429,6 +429,12 @@ set cts_root_cell     sky130_fd_sc_hd__clkbuf_16
 set cts_split_clock   clk
 set cts_root_offset   10.0
 
+# Least share of the split clock's sinks below the south macro row. In run
+# 37a the band root took 12,705 of the 13,117 sinks on the port net (97%,
+# a clock gate counting once); a smaller share means that the floorplan no
+# longer has the band that the split assumes, and the tree stage stops.
+set cts_band_share    0.9
+
 # Registers under one leaf buffer. The branch below a clock gate is the
 # deepest of the tree, and every other branch is padded to it. With 12
 # registers a leaf, a gate's 68 registers took three levels below it, and
