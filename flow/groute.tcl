@@ -20,6 +20,20 @@ foreach {layer share} $groute_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 
+# Long nets keep to the upper layers from here on. The range is stored in
+# the database, so the later stages and the layer RC fit's own global route
+# keep it too.
+if {$long_net_length > 0} {
+    if {![file exists tools/net_layers.tcl]} {
+        error "long nets on $long_net_layers need the router's hook tools/net_layers.tcl"
+    }
+    source tools/net_layers.tcl
+    set long_nets [long_signal_nets $long_net_length]
+    keep_nets_on_layers $long_nets $long_net_layers
+    puts [format "long nets    %d signal nets over %.0f um kept to %s" \
+              [llength $long_nets] $long_net_length $long_net_layers]
+}
+
 # The route is kept whatever its overflow, so that the congestion of this
 # outline can be measured on the flow's own stages.
 file mkdir $groute_dir
@@ -75,6 +89,10 @@ puts $summary "Global route of $design, signals on $signal_layers, clocks on $cl
 puts $summary ""
 puts $summary "Layer adjustments: [join [lmap {layer share} $groute_adjustments {concat $layer $share}] {, }]"
 puts $summary "Critical nets: $groute_critical_nets%"
+if {$long_net_length > 0} {
+    puts $summary [format "Long nets: %d signal nets over %.0f um kept to %s" \
+                       [llength $long_nets] $long_net_length $long_net_layers]
+}
 puts $summary ""
 puts $summary [format "%-6s %10s %10s %8s %6s %6s %10s" \
                    layer resource demand usage "max H" "max V" overflow]

@@ -79,8 +79,8 @@ cts: $(CTS_DIR)/htt_tunnel.odb
 # ------------------------------------------------------------------------------
 
 $(GROUTE_DIR)/inputs.sha: $(CTS_DIR)/htt_tunnel.odb
-$(GROUTE_DIR)/inputs.sha: STAGE_COMMAND = $(PNR_RUN) flow/groute.tcl $(shell $(PNR_VERSION))
-$(GROUTE_DIR)/inputs.sha: STAGE_INPUTS = $(CTS_DIR)/inputs.sha flow/settings.tcl flow/groute.tcl \
+$(GROUTE_DIR)/inputs.sha: STAGE_COMMAND = $(PNR_RUN) flow/groute.tcl $(shell $(PNR_VERSION))$(if $(LONG_NET_LENGTH), LONG_NET_LENGTH=$(LONG_NET_LENGTH))
+$(GROUTE_DIR)/inputs.sha: STAGE_INPUTS = $(CTS_DIR)/inputs.sha flow/settings.tcl flow/groute.tcl $(wildcard tools/net_layers.tcl) \
     scripts/clock_report.tcl $(FUNC_SDC) constraints/common.sdc $(wildcard flow/layer_rc.tcl)
 
 $(GROUTE_DIR)/htt_tunnel.odb: $(GROUTE_DIR)/inputs.sha

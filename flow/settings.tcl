@@ -304,6 +304,43 @@ set place_hold_margin     0.35
 # expected late insertion as input delay instead, by clock.
 set place_latency_free_ports {clk rst_n pclk presetn}
 
+# Signal nets whose pins span more than min_length microns, half perimeter,
+# as database nets. Clock and supply nets are left out, since the clock
+# layers are set apart.
+proc long_signal_nets {min_length} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set long {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set box [$bpin getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span > $min_length * $dbu} {
+            lappend long $net
+        }
+    }
+    return $long
+}
+
 proc expect_clock_tree {} {
     foreach {name insertion} $::place_clock_insertion {
         set clock [get_clocks $name]
@@ -472,6 +509,18 @@ set groute_adjustments {
     met3  0.1
     met4  0.1
 }
+
+# Long signal nets keep to the upper layers in every route, global and
+# detailed, and so do the nets behind buffers that repair puts on them. The
+# global route without critical nets and the router otherwise split such a
+# net between met1 and met2 (about 1.7 ohm/um at ss) and met3 and met4
+# (0.23 ohm/um) in different shares, in both directions: on run 39's worst
+# bridge input the router laid 631 um of its 1,240 um net on met1 and met2,
+# where the global route had 200 um. A net counts as long when the half
+# perimeter of its pins' box exceeds the length below, in microns, once the
+# clock tree stands. The range is kept by the router's hook in tools/.
+set long_net_length [setting_from_env LONG_NET_LENGTH 500.0]
+set long_net_layers met3-$kit(max_routing_layer)
 
 # Share of critical nets in every global route, full or incremental. At the
 # default the router lifts nets to upper layers by their slack, and slack
