@@ -372,27 +372,26 @@ following table gives the findings.
 ===  ========  ============================================  ==============================================  =========================================
 no.  severity  failing case                                  fix                                             test or run
 ===  ========  ============================================  ==============================================  =========================================
-R30  medium    The split line is the lowest macro's bottom   Not mended in release 1.4, whose macros stand   None yet. Runs 23a to 23c came before the
-               edge less its halo, over every macro. With    in rows. Before the edges arrangement is built  change, so the edges arrangement needs a
-               the macros along the edges (plan, section     again, the line is to come from the             tree-stage run.
-               9.8) the bridge's fourth macro stands at y =  floorplan's south macro row, and the tree
-               58.7 um, so the line falls at 48.7 um and     stage is to stop when the band root takes a
-               nearly every band register joins the macro-   small share of the sinks.
+R30  medium    The split line is the lowest macro's bottom   Mended in commit ae32855. The split is          Run 39: 12,707 of 13,117 sinks to the
+               edge less its halo, over every macro. With    defined for the rows arrangement alone, whose   band root. Both stops seen on bad inputs:
+               the macros along the edges (plan, section     lowest macro is the south row, and the tree     MACRO_ARRANGEMENT=edges, and a share of
+               9.8) the bridge's fourth macro stands at y =  stage stops with an error on any other          0.99 (12,707 of 13,117 under it).
+               58.7 um, so the line falls at 48.7 um and     arrangement and when the band root would take
+               nearly every band register joins the macro-   under 90% of the sinks (``cts_band_share``).
                row root, which brings back run 36's long
                tree.
-R31  low       The band's top row (y = 546.72 um) crosses    None in release 1.4, since every path meets     Run 38: sign-off's timing at ff, and the
-               the split line at 547.16 um, so the cell-     timing. The next change to the tree stage is    sink lists of the two roots in the routed
-               centre test puts three band registers under   to split by placement row. Run 37's record now  DEF.
-               the macro-row root                            gives the line as the tree stage takes it.
-               (``u_rx_br.write_line[0]``,
-               ``u_q_br.u_order.wait_row[30][17]``,
+R31  low       The band's top row (y = 546.72 um) crosses    Mended in commit ae32855: a sink joins the      Run 39: the band root took 12,707 sinks,
+               the split line at 547.16 um, so the cell-     band when its placement row starts below the    two more than by cell centre; the two
+               centre test puts three band registers under   line, so the top row stays whole.               registers of row 546.72 um are among
+               the macro-row root                                                                            them, and ``u_rx_br.write_line[0]``
+               (``u_rx_br.write_line[0]``,                                                                   stands one row higher there (554.88 um),
+               ``u_q_br.u_order.wait_row[30][17]``,                                                          beside the macros.
                ``u_tags.recorded[0][129]``). The least hold
                slack into them from the band is 0.194 ns at
                ff.
-R32  low       A sink without a placement sits at (0, 0)     The next change to the tree stage is to stop    Read from the tree stage's script, not
-               and joins the band root with no message.      on an unplaced sink of ``clk``. Placement       run.
-                                                             legalizes every cell before the tree stage, so
-                                                             the flow does not reach the case.
+R32  low       A sink without a placement sits at (0, 0)     Mended in commit ae32855: the tree stage        Seen on a bad input: run 39's placement
+               and joins the band root with no message.      stops on a sink of ``clk`` without              with one register set unplaced stopped
+                                                             placement.                                      the stage with the sink's name.
 R33  low       The plan said two root buffers stand on the   The plan describes the trunk and the copied     Run 38: sign-off's setup report at ss in
                port net. In run 38 the builder copied the    root (section 9.5). No design change is         ``func``, first path.
                band root, so there are three, and laid a     needed, since every path meets timing.

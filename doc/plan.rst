@@ -451,6 +451,13 @@ the south band. The others are the registers beside the macros and the
 macros' own clock pins, spread over the upper 70% of the die. The tree stage
 puts two root buffers on the port net, one for the sinks below the south
 macro row (split 10 um below the lowest macro) and one for those above it.
+A sink belongs to the band when its placement row starts below that line,
+so that the band's top row, which crosses it, stays whole. The stage stops
+with an error on a sink without placement, on any macro arrangement other
+than rows, and when the band root would take less than 90% of the sinks
+(``cts_band_share``), since the split then no longer finds the band it
+assumes; in run 39 the band root took 12,707 of the 13,117 sinks on the
+port net.
 The tree builder builds a tree from the kit's clock cells below each, moves
 each root to the middle of its region, lays a buffered trunk from the port
 to them and balances the two. In run 38 the trunk has seven cells (about
