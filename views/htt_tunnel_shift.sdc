@@ -22,9 +22,9 @@ set_propagated_clock [get_clocks {pclk}]
 # Registers outside the block, clocked at the mean arrival at the block's
 # registers in ns, by corner, with the corner taken from the views loaded
 set outside_arrival {
-    ss_100C_1v60 {clk 4.7322 pclk 1.0890}
-    tt_025C_1v80 {clk 2.6285 pclk 0.6200}
-    ff_n40C_1v95 {clk 1.7687 pclk 0.4292}
+    ss_100C_1v60 {clk 4.4938 pclk 0.9153}
+    tt_025C_1v80 {clk 2.4755 pclk 0.5230}
+    ff_n40C_1v95 {clk 1.6549 pclk 0.3611}
 }
 set outside_corner {}
 foreach {name arrival} $outside_arrival {
