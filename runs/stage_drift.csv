@@ -13,3 +13,4 @@ run,seed,reference,place,cts,groute,route
 34d,4,route,1.577,1.612,1.521,n/a
 34e,5,route,1.382,1.423,1.084,n/a
 36,1,signoff,1.528,1.247,1.229,0.096
+38,1,signoff,1.341,1.358,1.237,0.058
