@@ -1105,6 +1105,64 @@ with the clock tree of two roots, fitted to 8.38% (mean 2.12%, 14 over)
 against 12.96% with the platform's values. Its worst paths are still the
 bridge inputs, in both directions, so the target stays open.
 
+Long nets on the upper layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On run 39 (release 1.4's flow on a new machine, 7.54% worst, 24 over) each
+bridge input that erred most had one net of 0.7 to 1.4 mm between the
+port's buffers and the register, and its error followed that net's split
+between met1 and met2 (about 1.7 ohm/um at ss) and met3 and met4 (0.23
+ohm/um): ``net43592`` on ``in_data[117]`` lay 631 um low in the router and
+200 um low in the estimate (-9.87% with the platform's values), while
+``net53096`` on ``in_data[109]`` lay 147 um low in the router and 44 um in
+the estimate but 1.4 times as long (+8.70%). The global route stage therefore
+gives every signal net whose pins span over ``long_net_length`` (500 um,
+half perimeter, once the tree stands) the range met3 to met4, through the
+router's hook in ``tools/``. The range is stored in the database, so the
+route and ECO stages and the fit's own global route keep it, and nets
+behind new buffers take it over. The following table gives the cost and
+the fit; runs 39 and 40a are at 8 threads from the same floorplan.
+
+======================================  ===========  ===========  ===========
+                                        run 39       run 40a      run 41
+======================================  ===========  ===========  ===========
+nets kept to met3 and met4              0            1,936        1,746
+flow's wire values                      platform     platform     run 40a's fit
+overflow at global route                1,152        7,107        3,931
+setup at global route, ss (ns)          +0.622       +0.380       +1.287
+cells added before routing              6,523        7,535        4,364
+setup on extraction, route stage (ns)   +1.422       +1.152       +1.625
+detailed route, minutes                 0.6          14.2         9.3
+fit, platform values, new route         9.87% (7)    5.00% (1)    8.33% (8)
+fit, fitted values, new route           7.54% (24)   3.14% (0)    5.36% (8)
+fit, fitted values, own route           not run      3.14% (0)    not run
+======================================  ===========  ===========  ===========
+
+The bracketed figure counts the paths over 5%. At 800 um (run 40b, 1,054
+nets, 6 threads) the fit reached 4.86%, so 500 um was kept. Run 40a's fit
+held on both routes (capacitance 0.162, 0.181, 0.201 and 0.176 fF/um and
+resistance 0.90, 1.66, 0.127 and 0.127 ohm/um on met1 to met4), and run 41
+took it as the flow's wire values from placement on. The layout that those
+values give fitted to 5.36%, and run 40a's values alone gave 6.21% (4
+over) on its new route. Its long nets lie on the same layers in
+the global route and the router; what is left is length, since the
+default estimate model lays a long met3 net 1.1 to 1.6 times as long as
+the router, and the worst bridge inputs err by -5.36% and +5.36% with the
+values between them. The plain estimate model gave 9.33% on the same
+layout. Moving the bridge capture registers in front of their pins (run
+42) took the long net off most port paths but left hold delay cells there,
+whose delay follows short nets that the estimate lays up to three times as
+long, and the fit got worse (8.61%).
+
+The flow keeps long nets on met3 and met4 and the platform's values in its
+stages. Used as the flow's wire values, run 40a's fit moved the repair at
+placement and after the tree (3,171 fewer cells before routing in run 41)
+and with it the long nets on which the bound turns, and missed on the
+routes that it produced. The fitted layer RC that the flow hands over is
+therefore the fit of the build's own routes, which ``make layer_rc_fit``
+makes and checks on both routes and ``make flow_release`` carries. The
+release's fit is given in the runs table.
+
 13.3 Stage margins
 ------------------
 

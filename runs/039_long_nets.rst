@@ -93,8 +93,9 @@ neighbours and in antenna repair.
 
 Run 40a's fit met the bound on both routes: 3.14% worst, mean 0.81%, with
 capacitance 0.162, 0.181, 0.201 and 0.176 fF/um and resistance 0.90, 1.66,
-0.127 and 0.127 ohm/um on met1 to met4. Its values were adopted as
-``flow/layer_rc.tcl`` (commit ccf3d3c, route run b209651c166b).
+0.127 and 0.127 ohm/um on met1 to met4. Its values, fitted on commit
+ccf3d3c and route run b209651c166b, became ``flow/layer_rc.tcl`` for run
+41 (commit 92cb4b1).
 
 Run 41: the flow with the fitted values
 ---------------------------------------
@@ -144,7 +145,13 @@ worst paths. The change was not adopted.
 Outcome
 -------
 
-Keeping long nets to met3 and met4 is adopted (commit ccf3d3c), and so are
-run 40a's fitted values as the flow's wire values (commit 92cb4b1). The fit
-on the layout that those values give (run 41) misses the bound by 0.36%,
-and the release built from them carries that miss in the pending list.
+Keeping long nets to met3 and met4 is adopted (commit ccf3d3c). Run 40a's
+values were taken into the flow as its wire values (commit 92cb4b1), but on
+the layout that they give (run 41) the fit missed by 0.36% and the values
+themselves by 1.21%. They move the placement and tree-stage repair (3,171
+fewer cells before routing) and with it the long nets on which the bound
+turns, so a fit used as the flow's own wire values does not hold on the
+routes it produces. The flow therefore keeps the platform's values in its
+stages, and the fitted layer RC that it hands over is the fit of its own
+routes, which ``make layer_rc_fit`` makes on every build and the flow
+release carries.

@@ -76,6 +76,11 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 37c  23   layer RC      n/a     n/a      n/a      n/a       0    n/a           n/a            1.456   run 36's repaired netlist routed with the router's timing off: fit 6.27% worst
 37d  23   ECO           +0.163  0.0      +0.090   1,343     0    n/a           n/a            1.456   as 37b with the router's timing off; not adopted
 38   23   sign-off      +1.460  0.0      +0.085   1,343     0    87,451        45.5% / n/a    1.456   release 1.4 from a fresh clone of 6fb4e36; clk tree 4.777 ns, every stage margin covered
+39   23   ECO           +1.351  0.0      +0.099   1,152     0    n/a           n/a            1.456   flow of ae32855 (clock split by placement row) on a new machine; layer RC fit 7.54%
+40a  23   route         +1.152  0.0      +0.098   7,107     0    n/a           n/a            1.456   nets over 500 um kept to met3 and met4 (ccf3d3c); layer RC fit 3.14% on both routes
+40b  23   route         +1.434  0.0      +0.101   1,626     0    n/a           n/a            1.456   as 40a at 800 um, 6 threads; layer RC fit 4.86%
+41   23   ECO           +1.573  0.0      +0.098   3,931     0    n/a           n/a            1.456   40a with its fitted values as the flow's wire values; layer RC fit 5.36%, not adopted
+42   23   ECO           +1.507  0.0      +0.093   4,505     0    n/a           n/a            1.456   41 with bridge capture registers in front of their pins; fit 8.61%, not adopted
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and
