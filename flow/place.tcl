@@ -158,6 +158,18 @@ foreach blockage $placement_blockages {
 }
 
 # =============================================================================
+# Tie cells
+# =============================================================================
+
+# Synthesis leaves one tie cell for each value, and its net spans the die
+# (4.2 mm over 50 loads for the low one in run 43, 1.87 ns of slew at ss at
+# sign-off). Every load gets a tie cell of its own beside it, which later
+# repair does not merge again.
+foreach port {LO HI} {
+    repair_tie_fanout -separation $tie_separation [lindex [get_lib_pins */$tie_cell/$port] 0]
+}
+
+# =============================================================================
 # Registers beside the macros
 # =============================================================================
 
@@ -236,9 +248,9 @@ puts [format "macro outputs %5d capture registers moved beside their pins" $capt
 source flow/reset_tree.tcl
 source flow/scan_stitch.tcl
 
-# Every macro input is driven from within the reach. A register or buffer
-# that serves this macro alone moves beside its pins; any other driver gets
-# a buffer there for this macro's loads.
+# Every macro input is driven from within the reach. A register, buffer or
+# tie cell that serves this macro alone moves beside its pins; any other
+# driver gets a buffer there for this macro's loads.
 set buffer_master [[ord::get_db] findMaster $sram_buffer]
 set moved 0
 set buffered 0
@@ -271,7 +283,8 @@ foreach macro [$block getInsts] {
         if {$driver ne "NULL" && $other_loads == 0} {
             set driver_inst [$driver getInst]
             set driver_name [[$driver_inst getMaster] getName]
-            if {[$driver_inst findITerm CLK] ne "NULL" || [string match *__buf_* $driver_name]} {
+            if {[$driver_inst findITerm CLK] ne "NULL" || [string match *__buf_* $driver_name]
+                || $driver_name eq $tie_cell} {
                 move_to $driver_inst $point
                 dict set beside_macros [$driver_inst getName] 1
                 lappend sram_drivers [sta::db_inst_to_sta $driver_inst] [sta::db_net_to_sta $net]
