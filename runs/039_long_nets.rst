@@ -142,6 +142,30 @@ kept a buffer from global placement still have a 760 um net
 (``in_data[111]``, +8.61%), and link inputs and a bridge output joined the
 worst paths. The change was not adopted.
 
+Run 43: release attempt with long nets on met3 and met4
+-------------------------------------------------------
+
+Run 43 was ``make signoff`` on a fresh clone of commit b4afec9 (run 40a's
+flow). Its layout came out equal to run 40a's (the routed DEF and the
+slow timing model compared equal byte for byte). Sign-off ended in SIGNOFF
+FAIL: 28 groups passed, ``goals`` was open on the listed outline goal, and
+``electrical`` failed on slew at ss in both modes:
+
+::
+
+    fail slew/func/ss_100C_1v60: 23 pins over; worst sram_input_44015_53/A 1.87 ns (at most 1.5),
+         sram_input_44016_107/A 1.868 ns (at most 1.5)
+
+The 23 pins hang on ``_044983_``, the output of the one tie-low cell that
+synthesis leaves. It drove 50 loads spread over 4.2 mm (half perimeter),
+among them the buffers that placement puts beside the SRAMs' tied inputs.
+The flow's own timing reports no slew on a constant net, so the route and
+ECO stages passed it. Placement now gives every constant load a tie cell of
+its own, 5 um from it, and a tie cell that serves one macro alone moves
+beside its pins (commit f557134). On run 43's floorplan that made 96 tie
+nets of at most two pins and 25 um. Run 43's build was cleared by the next
+release run, so its other figures are not kept here.
+
 Outcome
 -------
 

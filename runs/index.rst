@@ -81,6 +81,7 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 40b  23   route         +1.434  0.0      +0.101   1,626     0    n/a           n/a            1.456   as 40a at 800 um, 6 threads; layer RC fit 4.86%
 41   23   ECO           +1.573  0.0      +0.098   3,931     0    n/a           n/a            1.456   40a with its fitted values as the flow's wire values; layer RC fit 5.36%, not adopted
 42   23   ECO           +1.507  0.0      +0.093   4,505     0    n/a           n/a            1.456   41 with bridge capture registers in front of their pins; fit 8.61%, not adopted
+43   23   sign-off      n/a     n/a      n/a      7,107     0    n/a           n/a            1.456   release attempt from a fresh clone of b4afec9 (layout of 40a); electrical fails on a tie net's slew, build not kept
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and
