@@ -1160,8 +1160,12 @@ placement and after the tree (3,171 fewer cells before routing in run 41)
 and with it the long nets on which the bound turns, and missed on the
 routes that it produced. The fitted layer RC that the flow hands over is
 therefore the fit of the build's own routes, which ``make layer_rc_fit``
-makes and checks on both routes and ``make flow_release`` carries. The
-release's fit is given in the runs table.
+makes and checks on both routes and ``make flow_release`` carries.
+Release 1.5 (run 44) fitted to 5.48% (mean 1.56%, 5 over), with the
+platform's values at 9.00% on the same route. Its worst paths are again
+bridge inputs and long queue paths in both directions, so the fit holds on
+some layouts of this flow (run 40a) and misses narrowly on others (runs 41
+and 44), and the target stays open.
 
 13.3 Stage margins
 ------------------
@@ -1354,6 +1358,11 @@ release 1.4 aim at that bound. The other margins stay above their bounds.
 Release 1.4 (run 38, commit 6fb4e36) drifted 1.341, 1.358, 1.237 and 0.058
 ns against sign-off's extraction, each inside its margin (2.353, 3.380,
 2.301 and 0.127 ns).
+
+Release 1.5 (run 44, commit f557134), the flow with long nets kept to met3
+and met4 and a tie cell for every constant load, drifted 1.014, 1.075,
+0.993 and 0.063 ns, each inside its margin. Runs 38 and 44 have joined
+``runs/stage_drift.csv``.
 
 13.4 Hand-off views
 -------------------

@@ -14,3 +14,4 @@ run,seed,reference,place,cts,groute,route
 34e,5,route,1.382,1.423,1.084,n/a
 36,1,signoff,1.528,1.247,1.229,0.096
 38,1,signoff,1.341,1.358,1.237,0.058
+44,1,signoff,1.014,1.075,0.993,0.063
