@@ -14,21 +14,28 @@ and its own power grid, which the chip feeds through the block's met5 straps.
 It runs ``clk`` at 100 MHz and ``pclk`` at 40 MHz. What the block does at its
 ports is given in *Abergele-HTT tunnel core: interface*.
 
-The figures below are those of release 1.4. Each comes from run 38 (commit
-6fb4e36), the release build, with its sign-off run and its hand-off views,
-unless the text names another source. The clock figures of section 3 were
-measured by ``make port_clock`` on run 38's routed layout and sign-off
-parasitics. Release 1.4 has the outline, pins, macros, power grid, placement,
-reset tree and scan chains of release 1.3. Its ``clk`` tree has two region
-roots, one for the south band and one for the macro rows (section 3.1), and
-with it the routing, clock arrival, timing, power and views differ. The
-``clk`` tree now has 19 to 23 levels against 25 to 29, and the mean ``clk``
-arrival at ss is 4.777 ns, against 6.138 ns in release 1.3, so a chip timed
-with the views of release 1.3 must be timed again with those of release 1.4.
+The figures below are those of release 1.5. Each comes from run 44, the
+release build, which ran ``make signoff`` on a fresh clone of commit f557134,
+with its sign-off run and its hand-off views, unless the text names another
+source. The release commit 8be0f0c adds those views to ``views/``. The clock
+figures of section 3 were measured by ``make port_clock`` on run 44's routed
+layout and sign-off parasitics.
 
-Release 1.4 is not signed off. Its sign-off passed 29 groups and left the
-outline goal open, as in releases 1.0 to 1.3. The clock pin slew at tt reads
-111.3 ps against 150 ps, with none of the 27,073 clock pins over.
+Release 1.5 has the outline, pins, macros and power grid of release 1.4, and
+every stage from placement on was built anew. Placement gives every constant
+load its own tie cell beside it, the ``clk`` tree assigns each sink to a
+region root by its placement row (section 3.1), and every signal net whose
+pins span more than 500 um is routed on met3 and met4 alone. The routing,
+clock arrival, timing, power and views therefore differ from release 1.4.
+The mean ``clk`` arrival at ss is 4.659 ns, against 4.777 ns in release 1.4,
+with the ``clk`` tree still at 19 to 23 levels. The ``pclk`` tree has 4
+levels against 6, and its mean arrival at ss is 0.844 ns against 1.103 ns. A
+chip timed with the views of release 1.4 must therefore be timed again with
+those of release 1.5.
+
+Release 1.5 is not signed off. As in releases 1.0 to 1.4, the outline goal
+stays open. The clock pin slew at tt reads 117.6 ps against 150 ps, with
+none of the 27,073 clock pins over.
 
 1. Outline and pins
 ===================
@@ -52,9 +59,9 @@ edge and from the south on the west edge. A south group therefore runs
 ``credit[0]`` to ``credit[2]``, ``ctl``, ``data[0]`` to ``data[127]`` and
 ``valid``.
 
-The following table gives each group's place, from the abstract of run 38
-(commit 6fb4e36), whose pins are those of release 1.1. Positions are pin
-centres in um, x on the south edge and y on the west edge.
+The following table gives each group's place, from the abstract of run 44
+(release commit 8be0f0c), whose pins are those of release 1.1. Positions are
+pin centres in um, x on the south edge and y on the west edge.
 
 =====  =============  =====  =====  =====  ==========  ==========
 order  group          edge   layer  pins   first       last
@@ -95,9 +102,9 @@ the abstract each strap is one pin shape along its whole length. In the layout
 each strap end carries two overlapping pin shapes, 4.0 and 1.6 um long and
 1.6 um tall, flush with the west or east die edge.
 
-The following table gives the met5 straps of run 38 (commit 6fb4e36), from its
-abstract, with the pin shapes of the layout that sign-off fed. Centres are in
-um from the south edge.
+The following table gives the met5 straps of run 44, from its abstract
+(release commit 8be0f0c), with the pin shapes of the layout that sign-off fed.
+They are unchanged from release 1.4. Centres are in um from the south edge.
 
 ========  ======  ==============  =============  ==========  ===============  =============
 net       straps  first centre y  last centre y  pitch (um)  abstract shapes  layout shapes
@@ -124,23 +131,24 @@ block's share is what sign-off measured with ideal supplies on all 292 pin
 shapes of each net at the strap ends. The rest is left to the chip's grid,
 measured at the block's met5 pins and under the block's current.
 
-The following table gives the shares, from sign-off of run 38 (commit
-6fb4e36), at 286.04 mW, which sign-off estimates from the testbench workload's
-activity (about 159 mA).
+The following table gives the shares, from sign-off of run 44 (commit
+f557134), at 287.37 mW, which sign-off estimates from the testbench workload's
+activity (about 160 mA).
 
 ========  =======  ===============  ====================
 net       limit    block            left to the chip
 ========  =======  ===============  ====================
-``VPWR``  54.0 mV  9.81 mV, 0.55%   44.2 mV, 2.45%
-``VGND``  54.0 mV  9.68 mV, 0.54%   44.3 mV, 2.46%
+``VPWR``  54.0 mV  9.91 mV, 0.55%   44.1 mV, 2.45%
+``VGND``  54.0 mV  9.72 mV, 0.54%   44.3 mV, 2.46%
 ========  =======  ===============  ====================
 
 The worst point of ``VGND`` lies in the mixed column of SRAMs, far from both
 fed edges, at ``u_buf_br.u_sram_3`` (x 1,069.3 um, y 775.0 um). The worst
 point of ``VPWR`` lies in the south band, also far from both fed edges and
 below the first ``VPWR`` strap, at a leaf buffer of the band's clock tree,
-``clkbuf_leaf_108_clock_root_band_net27888`` (x 1,708.4 um, y 13.6 um). The SRAMs have typical views only, so their share
-of the power, 179.77 mW in that estimate, is an estimate too.
+``clkbuf_leaf_637_clock_root_band_net27008`` (x 1,612.3 um, y 13.6 um). The
+SRAMs have typical views only, so their share of the power, 179.77 mW in that
+estimate, is an estimate too.
 
 3. Clocks
 =========
@@ -151,29 +159,33 @@ of the power, 179.77 mW in that estimate, is an estimate too.
 ``clk`` (10 ns) and ``pclk`` (25 ns) enter on the west edge (section 1.2) and
 are asynchronous to each other. Each drives its own tree, built from the kit's
 clock cells with a ``clkbuf_16`` at the root. The clock pins load the chip's
-trees with that buffer's input and the wire to it, 9.1 to 9.3 fF on ``clk``
-and 10.4 to 10.8 fF on ``pclk`` from ff to ss, in the timing models of run 38
-(commit 6fb4e36). Below its root the ``clk`` tree feeds two region roots,
-each a ``clkbuf_16``, which the tree builder balanced against each other. The
-south band's root serves the registers and clock gates of the band. The macro
-rows' root serves the registers beside the macros and the 24 clock pins of the
-SRAMs, which are ordinary sinks of that tree.
-Every crossing between the clocks lands in a synchronizer or the APB
-handshake inside the block, so the chip need not relate the two clocks.
+trees with that buffer's input and the wire to it, 14.2 to 15.8 fF on
+``clk`` and 11.5 to 12.2 fF on ``pclk`` from ff to ss, in the timing models
+of run 44 (release commit 8be0f0c). Below its root the ``clk`` tree feeds two
+region roots, each a ``clkbuf_16``, which the tree builder balanced against
+each other. A sink is assigned to the south band's root when its placement
+row starts below the split line at y 547.16 um, the lower edge of the south
+macro row's halo, so a row that crosses the line stays whole in the band. The
+band's root serves the registers and clock gates of the band. The macro rows'
+root serves the registers beside the macros and the 24 clock pins of the
+SRAMs, which are ordinary sinks of that tree. In run 44 the band's root has
+12,708 sinks and the macro rows' root 409. Every crossing between the clocks
+lands in a synchronizer or the APB handshake inside the block, so the chip
+need not relate the two clocks.
 
 The port budgets of section 4 count from the mean clock arrival at the block's
 registers, not from the clock pin. The chip's registers that face the block
 must therefore be clocked at the block's mean arrival. Any difference between
 the two comes out of the setup budget in one direction and out of the hold
 margin in the other. The following table gives that mean by corner, from
-``make port_clock`` on run 38's routed layout and sign-off parasitics (commit
-6fb4e36). Sign-off of run 38 gives the same values.
+``make port_clock`` on run 44's routed layout and sign-off parasitics (commit
+f557134). Sign-off of run 44 gives the same values.
 
 ========  ============  ============  ============
 clock     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ============  ============  ============
-``clk``   4.777 ns      2.672 ns      1.800 ns
-``pclk``  1.103 ns      0.632 ns      0.438 ns
+``clk``   4.659 ns      2.598 ns      1.742 ns
+``pclk``  0.844 ns      0.484 ns      0.334 ns
 ========  ============  ============  ============
 
 3.2 Port registers
@@ -189,46 +201,47 @@ and late, so the 5% derates of the constraints are not in the figures. The
 link and bridge groups reach ``clk`` registers only, and the APB group
 reaches ``pclk`` registers only. Sign-off holds every port register within
 0.5 ns of the mean for ``clk`` and 0.75 ns for ``pclk`` in the ``func`` mode,
-and within 1.2 ns in the ``shift`` mode. Sign-off of run 38 found at most
-0.155 ns for ``clk`` and 0.006 ns for ``pclk`` in the ``func`` mode, and
-0.261 ns in the ``shift`` mode, whose ``clk`` port registers include those of
+and within 1.2 ns in the ``shift`` mode. Sign-off of run 44 found at most
+0.132 ns for ``clk`` and 0.007 ns for ``pclk`` in the ``func`` mode, and
+0.306 ns in the ``shift`` mode, whose ``clk`` port registers include those of
 the scan ports.
 
 The following table gives the figures of the ``make port_clock`` run on run
-38's layout (commit 6fb4e36), in ns, from ``build/port_clock/CORNER.csv``.
+44's layout (commit f557134), in ns, from ``build/port_clock/CORNER.csv``.
 
 ============  ===========  ========  =========  =====  =====  =====  ======
 corner        group        clock     registers  min    max    skew   offset
 ============  ===========  ========  =========  =====  =====  =====  ======
-ss_100C_1v60  ``a_rx_``    ``clk``   133        4.684  4.876  0.193  0.099
-ss_100C_1v60  ``a_tx_``    ``clk``   133        4.664  4.932  0.268  0.155
-ss_100C_1v60  ``b_rx_``    ``clk``   133        4.673  4.819  0.147  0.104
-ss_100C_1v60  ``b_tx_``    ``clk``   133        4.665  4.912  0.247  0.135
-ss_100C_1v60  ``br_in_``   ``clk``   133        4.666  4.786  0.120  0.111
-ss_100C_1v60  ``br_out_``  ``clk``   133        4.707  4.846  0.139  0.070
-ss_100C_1v60  ``apb_``     ``pclk``  77         1.100  1.109  0.009  0.006
-tt_025C_1v80  ``a_rx_``    ``clk``   133        2.611  2.745  0.134  0.073
-tt_025C_1v80  ``a_tx_``    ``clk``   133        2.624  2.771  0.147  0.099
-tt_025C_1v80  ``b_rx_``    ``clk``   133        2.629  2.707  0.079  0.044
-tt_025C_1v80  ``b_tx_``    ``clk``   133        2.625  2.737  0.112  0.065
-tt_025C_1v80  ``br_in_``   ``clk``   133        2.626  2.697  0.071  0.046
-tt_025C_1v80  ``br_out_``  ``clk``   133        2.651  2.719  0.069  0.047
-tt_025C_1v80  ``apb_``     ``pclk``  77         0.627  0.637  0.010  0.005
-ff_n40C_1v95  ``a_rx_``    ``clk``   133        1.758  1.860  0.103  0.060
-ff_n40C_1v95  ``a_tx_``    ``clk``   133        1.780  1.872  0.092  0.072
-ff_n40C_1v95  ``b_rx_``    ``clk``   133        1.778  1.826  0.049  0.026
-ff_n40C_1v95  ``b_tx_``    ``clk``   133        1.776  1.828  0.052  0.028
-ff_n40C_1v95  ``br_in_``   ``clk``   133        1.777  1.822  0.044  0.023
-ff_n40C_1v95  ``br_out_``  ``clk``   133        1.784  1.830  0.047  0.030
-ff_n40C_1v95  ``apb_``     ``pclk``  77         0.432  0.442  0.010  0.005
+ss_100C_1v60  ``a_rx_``    ``clk``   133        4.590  4.677  0.086  0.068
+ss_100C_1v60  ``a_tx_``    ``clk``   133        4.654  4.752  0.098  0.093
+ss_100C_1v60  ``b_rx_``    ``clk``   133        4.612  4.769  0.157  0.110
+ss_100C_1v60  ``b_tx_``    ``clk``   133        4.618  4.791  0.173  0.132
+ss_100C_1v60  ``br_in_``   ``clk``   133        4.656  4.753  0.096  0.094
+ss_100C_1v60  ``br_out_``  ``clk``   133        4.656  4.785  0.129  0.126
+ss_100C_1v60  ``apb_``     ``pclk``  77         0.841  0.851  0.011  0.007
+tt_025C_1v80  ``a_rx_``    ``clk``   133        2.557  2.608  0.051  0.041
+tt_025C_1v80  ``a_tx_``    ``clk``   133        2.593  2.668  0.075  0.070
+tt_025C_1v80  ``b_rx_``    ``clk``   133        2.580  2.674  0.093  0.075
+tt_025C_1v80  ``b_tx_``    ``clk``   133        2.584  2.695  0.111  0.097
+tt_025C_1v80  ``br_in_``   ``clk``   133        2.594  2.667  0.073  0.069
+tt_025C_1v80  ``br_out_``  ``clk``   133        2.594  2.695  0.101  0.096
+tt_025C_1v80  ``apb_``     ``pclk``  77         0.481  0.487  0.006  0.004
+ff_n40C_1v95  ``a_rx_``    ``clk``   133        1.725  1.756  0.030  0.016
+ff_n40C_1v95  ``a_tx_``    ``clk``   133        1.735  1.787  0.052  0.045
+ff_n40C_1v95  ``b_rx_``    ``clk``   133        1.731  1.792  0.061  0.050
+ff_n40C_1v95  ``b_tx_``    ``clk``   133        1.736  1.802  0.066  0.060
+ff_n40C_1v95  ``br_in_``   ``clk``   133        1.736  1.780  0.043  0.038
+ff_n40C_1v95  ``br_out_``  ``clk``   133        1.736  1.801  0.065  0.060
+ff_n40C_1v95  ``apb_``     ``pclk``  77         0.333  0.336  0.003  0.002
 ============  ===========  ========  =========  =====  =====  =====  ======
 
-At ss every port register lies within 0.16 ns of the mean. The largest
-offset, 0.155 ns, is a late arrival in ``a_tx_`` (4.932 ns against the mean
-of 4.777 ns), and ``b_tx_`` comes within 20 ps of it. The earliest register,
-also in ``a_tx_``, arrives 0.113 ns before the mean. A group's registers count its input and output ports together, so the
-receive groups include the registers that drive their credit outputs and the
-transmit groups those that take their credit inputs.
+At ss every port register lies within 0.14 ns of the mean. The largest
+offset, 0.132 ns, is a late arrival in ``b_tx_`` (4.791 ns against the mean
+of 4.659 ns), and ``br_out_`` comes within 6 ps of it. The earliest register,
+in ``a_rx_``, arrives 0.068 ns before the mean. A group's registers count its
+input and output ports together, so the receive groups include the registers
+that drive their credit outputs and the transmit groups those that take their
+credit inputs.
 
 4. Port budgets
 ===============
@@ -259,9 +272,9 @@ In the ``func`` mode the periods are 10 ns for ``clk`` and 25 ns for
 ``pclk``, with a setup uncertainty of 0.30 and 0.75 ns, and in the ``shift``
 mode both are 40 ns with 1.20 ns. Hold uncertainty is 50 ps in both modes.
 Setup and hold at the ports are timed with 5% derates on cells and nets, and
-10% on the SRAMs. Sign-off of run 38 (commit 6fb4e36) met every path with
-+1.460 ns of setup slack at ss and +0.085 ns of hold slack at ff in the
-``func`` mode, and +11.968 ns of setup slack in the ``shift`` mode.
+10% on the SRAMs. Sign-off of run 44 (commit f557134) met every path with
++1.546 ns of setup slack at ss and +0.100 ns of hold slack at ff in the
+``func`` mode, and +12.627 ns of setup slack in the ``shift`` mode.
 
 ``rst_n`` and ``presetn`` have no budget. Each is bounded by 10 ns to every
 register, with no clock latency counted at the register, and has no hold
@@ -292,14 +305,14 @@ reset        domain    chip connection
 The ``presetn`` synchronizer is placed beside its pin on the west edge. The
 ``rst_n`` synchronizer and its test bypass mux are placed near the middle of
 the core's 2,695 reset pins, which a buffer tree built at placement drives.
-Their exact place is chosen anew in each build. In run 38 (commit 6fb4e36)
-they stand, as in run 36, at x 1,244 um, y 348 um, so the path from ``rst_n``
-runs about 1.3 mm inside the block, through the input buffer and five more
-buffers to the synchronizer's first stage, and through one more to its second
-stage. Sign-off times it at ss, derates included, at 1.89 ns from the pin to
-the first stage and 2.15 ns to the second. The model check (section 6.5)
-reads 8.198 ns of slack on it at ss against the 10 ns bound of section 4, at
-the second stage, where release 1.3 read 8.489 ns and release 1.2, whose
+Their exact place is chosen anew in each build. In run 44 (commit f557134)
+they stand at x 1,250 um, y 348 um (x 1,244 um in runs 36 and 38), so the
+path from ``rst_n`` runs about 1.3 mm inside the block, through the input
+buffer and six more buffers, the last of which drives both stages of the
+synchronizer. Sign-off times it at ss, derates included, at 2.23 ns from the
+pin to either stage. The model check (section 6.5) reads 8.067 ns of slack on
+it at ss against the 10 ns bound of section 4, at the first stage, where
+release 1.4 read 8.198 ns, release 1.3 read 8.489 ns and release 1.2, whose
 synchronizer stood 21 um from the pin, read 9.555 ns.
 
 A partner of a stream port must be able to count credits within 8 ``clk``
@@ -315,8 +328,9 @@ both high, holds ``rst_n`` and ``presetn`` high, and runs ``clk`` and
 ``pclk`` in phase at 25 MHz (40 ns). Each chain shifts from ``scan_in[k]`` to
 ``scan_out[k]`` on the rising clock edge. The macros are not scanned.
 
-The following table gives the chains of run 38 (commit 6fb4e36), as placement
+The following table gives the chains of run 44 (commit f557134), as placement
 stitched them, from the placed design's check and the scan shift simulation.
+They are the same in number and length as in release 1.4.
 A lockup latch adds no cycle, so each chain's shift length is its count of
 flops.
 
@@ -331,7 +345,7 @@ The 16 chains hold all 27,071 flops of the block. Chain 0 passes from
 ``clk`` flops to ``pclk`` flops and back through its two lockup latches. The
 SRAM wrappers deselect both ports of every macro while ``scan_en`` is high, so
 the macros neither read nor write while the chains shift. The scan shift
-simulation of run 38 found ``csb0`` and ``csb1`` of all 12 macros high at each
+simulation of run 44 found ``csb0`` and ``csb1`` of all 12 macros high at each
 of their 6,896 clock edges. The scan ports are timed against ``clk`` with
 10 ns outside the block in both modes (section 4).
 
@@ -345,9 +359,8 @@ of their 6,896 clock edges. The scan ports are timed against ``clk`` with
 ``build/handoff/`` and checks them. ``make views`` copies the abstract, the
 six timing models and the two hand-off SDCs into ``views/``, where they are
 committed, and sign-off checks the committed copies against those just built.
-The copies in ``views/`` were made on run 37b, the trial run of the present
-clock tree, and run 38 (commit 6fb4e36) rebuilt them unchanged. The
-following table lists the views.
+The copies in ``views/`` are those of run 44, added by the release commit
+8be0f0c. The following table lists the views.
 
 ==============================  =====================================================
 file                            content
@@ -365,7 +378,7 @@ file                            content
 ==============================  =====================================================
 
 MODE is ``func`` or ``shift``, and CORNER is ``ss_100C_1v60``,
-``tt_025C_1v80`` or ``ff_n40C_1v95``. The abstract check passed on run 38's
+``tt_025C_1v80`` or ``ff_n40C_1v95``. The abstract check passed on run 44's
 abstract, with 917 signal pins and 2 supply pins. It fails on a pin off its
 edge or layer, a layer up to met4 left open, a supply pin without a strap
 across the die, or a met5 obstruction.
@@ -385,9 +398,9 @@ The clock-to-output arcs carry no derate. Each model states in its banner
 that its user applies 5% early and late on cell delays to them, which the
 hand-off SDC of its mode sets. The arcs of ``rst_n`` and ``presetn`` count no
 clock latency, for the bound of 10 ns from the pin that the SDC gives them.
-On run 38 (commit 6fb4e36) the slow ``func`` model gives ``a_tx_data[0]`` a
-clock-to-output delay of 6.25 ns and the fast one 2.24 ns, for an ideal clock
-edge and the least load of their tables.
+In run 44's views (release commit 8be0f0c) the slow ``func`` model gives
+``a_tx_data[0]`` a clock-to-output delay of 6.20 ns and the fast one 2.18 ns,
+for an ideal clock edge and the least load of their tables.
 
 6.3 Hand-off constraints
 ------------------------
@@ -404,19 +417,19 @@ exactly one corner is loaded. It also sets the 5% early and late derate that
 the models' clock-to-output arcs need, and 10% on the SRAMs.
 
 The following table gives the arrivals, which are the same in both SDCs of
-run 38 (commit 6fb4e36).
+run 44 (release commit 8be0f0c).
 
 ============  ===================  ====================
 corner        ``clk_outside`` ns   ``pclk_outside`` ns
 ============  ===================  ====================
-ss_100C_1v60  4.732                1.089
-tt_025C_1v80  2.629                0.620
-ff_n40C_1v95  1.769                0.429
+ss_100C_1v60  4.617                0.842
+tt_025C_1v80  2.558                0.480
+ff_n40C_1v95  1.712                0.331
 ============  ===================  ====================
 
 These are measured in the hand-off session on the hand-off SPEFs. For
-``clk`` they lie up to 0.045 ns (at ss) below the means of section 3.1, and
-for ``pclk`` up to 14 ps below them. The resets keep their input delays on
+``clk`` they lie up to 0.042 ns (at ss) below the means of section 3.1, and
+for ``pclk`` up to 4 ps below them. The resets keep their input delays on
 ``clk`` and ``pclk`` themselves, whose arrival at the port is zero, so their
 bound runs from the pin. The bounds and hold exclusions between ``clk`` and
 ``pclk`` stand in the ``func`` SDC with the outside clocks added.
@@ -453,7 +466,7 @@ compares the worst setup and hold slack of the inputs and of the outputs of
 each port group: the six stream prefixes, ``apb_``, the scan ports and the
 resets. It fails where a model's slack differs from the block's by more than
 0.05 ns, where only one of them has a path, or where a group has no path in
-either mode. On run 38 (commit 6fb4e36) it passed on all 204 rows, 183 of
+either mode. On run 44 (commit f557134) it passed on all 204 rows, 183 of
 them with a path in both and the rest with a path in neither, such as the
 scan ports in the ``func`` mode.
 
@@ -463,28 +476,30 @@ mode and corner, in ns.
 ============  ========  =========
 corner        ``func``  ``shift``
 ============  ========  =========
-ss_100C_1v60  0.0454    0.0454
-tt_025C_1v80  0.0243    0.0243
-ff_n40C_1v95  0.0071    0.0071
+ss_100C_1v60  0.0122    0.0122
+tt_025C_1v80  0.0037    0.0037
+ff_n40C_1v95  0.0039    0.0039
 ============  ========  =========
 
-In both modes the largest is on the setup of the ``a_tx_`` inputs at ss,
-where the model is the tighter. It reads 2.6595 ns against the block's
-2.7049 ns in the ``func`` mode, 4.6 ps inside the check's limit, and the
-``br_out_`` inputs follow with 1.4481 ns against 1.4823 ns. The model reads
-looser only on input hold. On the ``br_out_`` inputs it does so by 25.7 ps
-at ss (0.8344 ns against 0.8087 ns), 24.3 ps at tt and 6.9 ps at ff, and on
-the ``a_tx_`` inputs by 15.6 ps at ss, 9.7 ps at tt and 6.8 ps at ff. A chip
-that times these inputs with the model must therefore keep 26 ps of hold
-margin at ss, 25 ps at tt and 7 ps at ff. At ff the model agrees with the
-block within 7.1 ps on every group. The resets read 8.1965 ns in the model
-against 8.1981 ns in the block at ss.
+At ss the largest in both modes is on the setup of the ``a_rx_`` inputs,
+where the model is the tighter. It reads 2.3197 ns against the block's
+2.3319 ns in the ``func`` mode, 37.8 ps inside the check's limit, and the
+``br_out_`` inputs follow with 1.6274 ns against 1.6387 ns. The model reads
+looser in a few places, by 4.7 ps at most. The largest is on the hold of the
+``a_tx_`` inputs, by 4.7 ps at ss (0.8108 ns against 0.8061 ns), 2.8 ps at
+tt and 2.0 ps at ff, and the ``b_tx_`` inputs follow with 2.6, 1.3 and
+0.5 ps. On output hold and on the setup of some inputs it reads looser by
+1.4 ps at most. A chip that times the block with the model must therefore
+keep 5 ps of hold margin at ss, 3 ps at tt and 2 ps at ff, and 2 ps of setup
+margin on the inputs. At ff the model agrees with the block within 3.9 ps on
+every group. The resets read 8.0650 ns in the model against 8.0665 ns in the
+block at ss.
 
 6.6 Known limits
 ----------------
 
 Outputs read tighter with the hand-off SDC than in sign-off's reading of the
-block's constraints, by 10% of the outside clock's arrival, which is 0.47 ns
+block's constraints, by 10% of the outside clock's arrival, which is 0.46 ns
 at ss. The outside clock takes its early arrival when it captures a setup
 check, as the chip's registers will, while the register that the block's
 constraints refer to lends its late arrival to every setup check. Run 21
@@ -495,9 +510,9 @@ The resets are bounded from the pin. The 10 ns cover the block alone, and the
 chip times its own reset path up to the pin. Sign-off's timer, reading the
 block's constraints, starts the same bound at the clock arrival of the
 register that they refer to, so it reports the resets with less slack than
-the hand-off views do. In run 38 sign-off reads 3.234 ns of recovery slack at
-ss from ``rst_n`` to the synchronizer's second stage, where the model check
-reads 8.198 ns.
+the hand-off views do. In run 44 sign-off reads 3.254 ns of recovery slack at
+ss from ``rst_n`` to either stage of the synchronizer, where the model check
+reads 8.067 ns.
 
 The model writer leaves out exceptions given with ``-through`` or ``-to``. At
 the ports these cover only the paths from ``rst_n`` to ``pclk`` registers,
@@ -517,7 +532,7 @@ block only at its pins.
 
 Inside the block, the 12 SRAMs stand in three rows across the north, in four
 columns, each with a 10 um halo in which no cell is placed. The following
-table gives their columns and rows in run 38 (commit 6fb4e36), unchanged
+table gives their columns and rows in run 44 (commit f557134), unchanged
 since run 14, with macro edges in um.
 
 =========================  ====================  =================  ======
@@ -533,7 +548,7 @@ B's buffer                 2,173.50 to 2,856.60                     3
 The rows span y 557.16 to 973.70, 1,040.16 to 1,456.70 and 1,523.16 to
 1,939.70 um, with channels of 66.46 um between them. The channels hold
 placement rows for the registers beside the macros. The placed design's check
-of run 38 found rows at least 40 um deep beyond the halo on every face of
+of run 44 found rows at least 40 um deep beyond the halo on every face of
 every macro (least 40.02 um) and no cell within a halo. All other logic lies
 in the south band below the south row, behind the stream ports. The bridge's
 macros are 397.5 um tall against 416.54 um for the others, and share the top
