@@ -49,7 +49,25 @@ The views committed at f557134 were run 40a's, made before the tie cells
 changed the placement. Run 44's views were committed as 8be0f0c, which
 changes no input of a layout stage, and ``signoff run --only rebuilt`` on
 run 44's build with that commit checked out passed 9 of 9 items. Commit 8be0f0c
-is therefore release 1.5. ``signoff run --release`` was not run.
+is therefore release 1.5.
+
+``signoff run --release`` was run afterwards (52 minutes) on run 44's build,
+in the clone with 8be0f0c checked out, with the home folder of the first run and a bare
+environment. It failed on the outline goal alone, which
+``signoff/pending`` lists and which the release bars do not let stand:
+
+::
+
+    PASS  rebuilt      9 of 9 items passed, 9 s
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 5.824e+06 (at most 5.32e+06) [open: ...]
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL htt_tunnel (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, faults
+
+Its figures equal the first run's: setup +1.546 ns, hold +0.100 ns, power
+287.37 mW, wire 6.3088 m, and ``record`` passed against
+``runs/signoff.csv``.
 
 The following table gives sign-off's figures against release 1.4.
 
