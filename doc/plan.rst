@@ -1167,6 +1167,21 @@ bridge inputs and long queue paths in both directions, so the fit holds on
 some layouts of this flow (run 40a) and misses narrowly on others (runs 41
 and 44), and the target stays open.
 
+What varies is the routed length of single long nets about any estimate
+made before detailed routing. On run 44 the route stage's global route led
+one 1,341 um queue net round crowded met3 rows, 190 um up and back, and the
+router followed its guides to 1,883 um, while the fit's own new global
+route laid it straight. Run 45 held each long net of up to three pins
+within 1.1 times its half perimeter plus 10 um in every route: setup at
+global route rose by 0.89 ns, but the repair of slew and capacitance no
+longer buffered the held nets (50 slew misses after the route stage), the
+bridge port nets stayed unbuffered and long, and the fit got worse
+(5.75%, 7 over). The router's plain estimate model, and its default model
+with gcell centres, which give the same estimate, reached 7.55% on run 44
+against the default model's 5.48%: they lay long nets at their global
+route's length but short ones at about twice theirs. Neither change was
+adopted (run 45's record).
+
 13.3 Stage margins
 ------------------
 

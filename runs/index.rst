@@ -83,6 +83,7 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 42   23   ECO           +1.507  0.0      +0.093   4,505     0    n/a           n/a            1.456   41 with bridge capture registers in front of their pins; fit 8.61%, not adopted
 43   23   sign-off      n/a     n/a      n/a      7,107     0    n/a           n/a            1.456   release attempt from a fresh clone of b4afec9 (layout of 40a); electrical fails on a tie net's slew, build not kept
 44   23   sign-off      +1.546  0.0      +0.100   5,343     0    87,205        45.5% / n/a    1.456   release 1.5 from a fresh clone of f557134; tie cell for every constant load; layer RC fit 5.48%
+45   23   route         +1.502  0.0      +0.100   5,913     0    n/a           n/a            1.456   44's tree with long nets of up to three pins held within 1.1 times their half perimeter; 50 slew misses, fit 5.75%, not adopted
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and
