@@ -433,6 +433,13 @@ receive, queue and transmit units sit in the south band behind them. The
 registers beside the macros sit in the channels. APB, clocks, resets and scan
 lie on the west edge.
 
+Every constant load, an SRAM's tied pins among them, has a tie cell of its
+own within 30 um (half perimeter of the two pins), since the flow's timing
+sees no slew on a constant net and synthesis leaves one tie cell for each
+value (run 43). ``make check_floorplan`` holds the placed design to that
+(``tie_cells``); on the floorplan's netlist, before placement repairs it,
+the check fails on two tie nets, the widest 4,433 um with 43 loads.
+
 9.4 Power grid
 --------------
 

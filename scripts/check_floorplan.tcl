@@ -25,6 +25,7 @@ set min_halo            10.0
 set min_channel         40.0
 set row_allowance       3.0
 set max_sram_reach      50.0
+set max_tie_span        30.0
 set top_signal_layer    met4
 set supply_layers       {met1 met4 met5}
 set chain_count         16
@@ -676,6 +677,52 @@ run_check sram_captures {
     result [expr {$far == 0 && $uncaptured == 0 && $checked > 0}] sram_captures \
         [format "%d read data pins, %d captured beyond %.0f um, %d through buffers, %d reach no register%s; farthest %.2f um (%s)" \
              $checked $far $max_sram_reach $buffered $uncaptured $example $worst $worst_pin]
+}
+
+# Every constant load has a tie cell of its own beside it. The flow's
+# timing sees no slew on a constant net, so a tie net that spans the die
+# showed only at sign-off (run 43: 50 loads over 4.2 mm, 1.87 ns at ss).
+run_check tie_cells {
+    set ties 0
+    set shared 0
+    set far 0
+    set worst 0.0
+    set worst_net ""
+    foreach inst $cells {
+        if {[[$inst getMaster] getName] ne $tie_cell} {
+            continue
+        }
+        incr ties
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            if {$loads > 1} {
+                incr shared
+            }
+            set xs {}
+            set ys {}
+            foreach pin [$net getITerms] {
+                lassign [centre [$pin getBBox]] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+            if {$span > $max_tie_span} {
+                incr far
+            }
+            if {$span > $worst} {
+                set worst $span
+                set worst_net "[$net getName], $loads loads"
+            }
+        }
+    }
+    result [expr {$ties > 0 && $shared == 0 && $far == 0}] tie_cells \
+        [format "%d tie cells, %d nets with more than one load, %d spanning over %.0f um; widest %.1f um (%s)" \
+             $ties $shared $far $max_tie_span $worst $worst_net]
 }
 
 # =============================================================================
