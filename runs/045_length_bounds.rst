@@ -101,6 +101,14 @@ above), and it lays short nets at about twice their routed length, since
 each pin is joined to the centre of its 6.9 um gcell. The flow keeps the
 default model.
 
+Two more scratch sessions fitted on the global routes stored in run 44's
+routed database, without a new route: 6.90% worst under the default model
+and 5.77% (8 over) under the plain one. Those routes are the route stage's
+last, which the router followed, but they are stale on every net that the
+antenna repair changed afterwards (the bridge port nets among them, which
+gain diodes), and such a net's estimate is then not a route at all. Neither
+is used.
+
 What follows
 ------------
 
