@@ -1189,6 +1189,18 @@ against the default model's 5.48%: they lay long nets at their global
 route's length but short ones at about twice theirs. Neither change was
 adopted (run 45's record).
 
+Release 1.5's flow with placement seeds 2 to 5 (runs 46b to 46e) fitted to
+3.63%, 4.62%, 5.10% and 9.12% worst, each on its own new route; seeds 2 and
+3 held on both routes, and seeds 1 (release 1.5), 4 and 5 missed. The fit
+is thus a property of the layout, not of the flow: per-layer values follow
+the mean length of the long nets, and how far single long nets depart from
+their estimate differs from placement to placement. Seeds 2 and 3 are the
+only ones whose layouts meet both results that the flow must deliver, the
+fit and every stage margin, and from release 1.6 on the flow places with
+seed 2, whose fit has the larger margin. The flow release hands over the
+fit of that layout. That the fit misses on three of five seeds is listed
+among the known weaknesses.
+
 13.3 Stage margins
 ------------------
 
@@ -1385,6 +1397,22 @@ Release 1.5 (run 44, commit f557134), the flow with long nets kept to met3
 and met4 and a tie cell for every constant load, drifted 1.014, 1.075,
 0.993 and 0.063 ns, each inside its margin. Runs 38 and 44 have joined
 ``runs/stage_drift.csv``.
+
+Runs 46b to 46e are release 1.5's flow with placement seeds 2 to 5,
+measured against the route stage's extraction. Seeds 2 to 4 drifted at
+most 2.124, 1.801 and 1.141 ns at placement, clock tree and global route,
+inside every margin. Seed 5 drifted 2.847 ns at placement, 0.494 ns over
+its margin, on the recovery checks of nine reset and set pins whose path
+from the synchronizer passes three buffers of the reset tree and 17 repair
+buffers chained between them (9 from placement's repair before the tree is
+kept, 8 from the route stage's repair of slew and capacitance, which frees
+the tree); its data endpoints drifted at most 1.788 ns. With the four runs
+in ``runs/stage_drift.csv`` the bound on the next run's placement drift is
+2.847 ns, above the applied 2.353 ns. The margins are not changed for
+release 1.6, since a new placement margin changes its layout; the cause to
+mend is the repair's chaining of buffers on the reset tree, and until then
+the placement margin does not cover the spread between seeds (README, known
+weaknesses).
 
 13.4 Hand-off views
 -------------------

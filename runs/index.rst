@@ -84,6 +84,10 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 43   23   sign-off      n/a     n/a      n/a      7,107     0    n/a           n/a            1.456   release attempt from a fresh clone of b4afec9 (layout of 40a); electrical fails on a tie net's slew, build not kept
 44   23   sign-off      +1.546  0.0      +0.100   5,343     0    87,205        45.5% / n/a    1.456   release 1.5 from a fresh clone of f557134; tie cell for every constant load; layer RC fit 5.48%
 45   23   route         +1.502  0.0      +0.100   5,913     0    n/a           n/a            1.456   44's tree with long nets of up to three pins held within 1.1 times their half perimeter; 50 slew misses, fit 5.75%, not adopted
+46b  23   route         +1.260  0.0      +0.099   9,182     0    n/a           n/a            1.456   release 1.5's flow, seed 2, 8 threads; drift covered, layer RC fit 3.63% on both routes
+46c  23   route         +1.265  0.0      +0.100   9,454     0    n/a           n/a            1.456   as 46b, seed 3, 7 threads; drift covered, layer RC fit 4.62% on both routes
+46d  23   route         +1.568  0.0      +0.100   8,670     0    n/a           n/a            1.456   as 46b, seed 4, 8 threads; drift covered, layer RC fit 5.10%
+46e  23   route         +1.604  0.0      +0.105   2,324     0    n/a           n/a            1.456   as 46b, seed 5, 7 threads; placement drift 2.847 ns over its margin on reset pins, fit 9.12%
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and

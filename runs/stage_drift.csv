@@ -15,3 +15,7 @@ run,seed,reference,place,cts,groute,route
 36,1,signoff,1.528,1.247,1.229,0.096
 38,1,signoff,1.341,1.358,1.237,0.058
 44,1,signoff,1.014,1.075,0.993,0.063
+46b,2,route,1.247,1.287,1.179,n/a
+46c,3,route,1.533,1.258,1.022,n/a
+46d,4,route,2.124,1.801,1.141,n/a
+46e,5,route,2.847,2.590,1.574,n/a
