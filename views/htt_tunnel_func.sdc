@@ -22,9 +22,9 @@ set_propagated_clock [get_clocks {pclk}]
 # Registers outside the block, clocked at the mean arrival at the block's
 # registers in ns, by corner, with the corner taken from the views loaded
 set outside_arrival {
-    ss_100C_1v60 {clk 4.6169 pclk 0.8423}
-    tt_025C_1v80 {clk 2.5577 pclk 0.4797}
-    ff_n40C_1v95 {clk 1.7119 pclk 0.3309}
+    ss_100C_1v60 {clk 5.2161 pclk 0.8973}
+    tt_025C_1v80 {clk 2.8853 pclk 0.5174}
+    ff_n40C_1v95 {clk 1.9270 pclk 0.3613}
 }
 set outside_corner {}
 foreach {name arrival} $outside_arrival {
