@@ -257,11 +257,10 @@ set sync_patterns       {*_sync.* *_reset.*}
 set channel_share  [setting_from_env CHANNEL_SHARE 0]
 set band_share     [setting_from_env BAND_SHARE 1.0]
 
-# Seed of global placement. Release 1.5's flow with seeds 1 to 3 (runs 44,
-# 46b and 46c) kept every stage's drift inside its margin, and the layer RC
-# fit held on the layouts of seeds 2 (3.63%) and 3 (4.62%) and missed on
-# seed 1's (5.48%), so the flow places with seed 2. Other seeds measure the
-# spread between runs.
+# Seed of global placement. Of release 1.5's flow with seeds 1 to 5 (runs
+# 44 and 46b to 46e), only the layouts of seeds 2 and 3 met both the layer
+# RC fit (3.63% and 4.62%) and every stage margin, so the flow places with
+# seed 2. Other seeds measure the spread between runs.
 set place_seed     [setting_from_env PLACE_SEED 2]
 
 # Along the edges global placement may use the channels beside the macros
