@@ -270,6 +270,14 @@ power of 39.0 mW, and 0.341 ns more setup slack than run 36. F6 is closed on
 that layout. The trunk from the west entry to the band's middle remains,
 about 1.8 mm and seven cells before the first branch.
 
+Release 1.5 (run 44) gave 4.659 ns of mean ``clk`` arrival at ss. Release
+1.6 (run 47) places with seed 2, so that the layer RC fit holds, and its
+tree gives 5.249 ns, port skew 0.251 ns, a clock pin slew of 115.4 ps at tt
+and clock power of 40.3 mW. On the route stage's extraction the five seeds
+of the flow gave mean early arrivals of 4.31 to 4.96 ns at ss, and seed 2
+the longest. Where the builder spends the difference was not traced. F6 is
+open again on release 1.6.
+
 6. Review of the macros along the edges
 =======================================
 

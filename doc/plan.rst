@@ -1201,6 +1201,11 @@ seed 2, whose fit has the larger margin. The flow release hands over the
 fit of that layout. That the fit misses on three of five seeds is listed
 among the known weaknesses.
 
+Release 1.6 (run 47) fitted to 3.63% worst (mean 1.11%, no path over 5%) on
+its new global route and again on the route that its own values give, with
+the platform's values at 5.43% on the same route. The flow release carries
+these values.
+
 13.3 Stage margins
 ------------------
 
@@ -1413,6 +1418,10 @@ release 1.6, since a new placement margin changes its layout; the cause to
 mend is the repair's chaining of buffers on the reset tree, and until then
 the placement margin does not cover the spread between seeds (README, known
 weaknesses).
+
+Release 1.6 (run 47, commit be1b99e, seed 2) drifted 1.299, 1.339, 1.186
+and 0.080 ns against sign-off's extraction, each inside its margin, and has
+joined ``runs/stage_drift.csv``.
 
 13.4 Hand-off views
 -------------------

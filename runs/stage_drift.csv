@@ -19,3 +19,4 @@ run,seed,reference,place,cts,groute,route
 46c,3,route,1.533,1.258,1.022,n/a
 46d,4,route,2.124,1.801,1.141,n/a
 46e,5,route,2.847,2.590,1.574,n/a
+47,2,signoff,1.299,1.339,1.186,0.080
