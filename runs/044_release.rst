@@ -22,7 +22,7 @@ The following table gives the layout stages against release 1.4.
 =========================================  =============  =============
 stage figure                               run 38         run 44
 =========================================  =============  =============
-clk sinks, band root / macro-row root      12,705 / 412   12,707 / 410
+clk sinks, band root / macro-row root      12,705 / 412   12,708 / 409
 overflow at global route                   1,343          5,343
 cells added before routing                 7,792          5,988
 setup on extraction, route stage (ns)      +1.482         +1.564
