@@ -119,10 +119,12 @@ value.
 ``110011``  target done    response         no
 ==========  =============  ===============  ====
 
-Every other code is dropped with its credit returned on the channel that its
-top bits give (``110xxx`` response, ``101xxx`` and ``111xxx`` posted, any
-other non-posted), and counted in ``ERR_CMD``. Such a packet carries no data
-beats.
+Every other code is dropped and counted in ``ERR_CMD`` alone, whatever its
+source, ``UnitID`` or ``Bridge`` bit, and frees no tag. Its credit is returned
+on the channel that its top bits give (``110xxx`` response, ``101xxx`` and
+``111xxx`` posted, any other non-posted), except for Atomic Read-Modify-Write
+(``111101``), a non-posted request, whose credit is returned on the non-posted
+channel. The data beats of a dropped packet are discarded.
 
 3. Routing
 ==========
@@ -288,8 +290,8 @@ so every partner is reset with the core. While the ``clk`` domain is in reset:
 - every transmit ``valid`` and every receive credit output is low;
 - the configuration registers return to their reset values, and packets in the
   core are lost; a packet partly sent is cut short;
-- an APB access completes with ``apb_pslverr`` and has no effect, and reads
-  return zero.
+- an APB access whose ready cycle begins during the reset completes with
+  ``apb_pslverr`` and has no effect, and reads return zero.
 
 After ``rst_n`` rises the ``pclk`` side sees the ``clk`` domain out of reset
 two ``pclk`` cycles later at most plus the synchronizer's two cycles; an APB
@@ -309,10 +311,17 @@ reset.
 6.3 APB writes and resets
 -------------------------
 
-An APB write in flight when either reset is asserted lands whole or not at
-all. When the transfer completes, ``apb_pslverr`` is returned only if the write
-did not land. A write whose transfer was cut short by ``presetn`` may have
-landed.
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are driven from ``pclk``
+flops and change only on a rising ``pclk`` edge. A reset that is asserted once
+the ready cycle has begun comes after the transfer, which completes as it
+would have without the reset.
+
+An APB access during which ``rst_n`` is asserted either completes with
+``apb_pslverr`` and has no effect, or is performed whole, before or after the
+reset, and completes normally. An APB write in flight when either reset is
+asserted lands whole or not at all. When the transfer completes,
+``apb_pslverr`` is returned only if the write did not land. A write whose
+transfer was cut short by ``presetn`` may have landed.
 
 7. Test
 =======

@@ -136,7 +136,7 @@ data beats             posted 2, read 0, response 1
 transmit credits       1 a channel at each port
 bridge tags            1
 revoke after           4 cycles
-state                  234 bits
+state                  246 bits
 =====================  =================================================
 
 2.3 Left out
@@ -180,9 +180,14 @@ D6   The new entry is chosen when it is written. If the RTL chooses it a
      cycle earlier, the entry being written in that cycle must count as
      taken.
 D7   The revoke counter counts cycles in which the grant is valid, both
-     ``REQ`` flags are set and no consume message of the holder is seen.
-     After the invalid cycle the grant goes to the other source whatever
-     its ``REQ``, and comes back at once if that ``REQ`` is clear.
+     ``REQ`` flags are set, no consume message of the holder is seen, and
+     a credit is in hand for a channel on which the other source has an
+     eligible head (registered with its ``REQ``). Counting also while
+     neither source can send moves the grant every 5 cycles, so a credit
+     returned after a fixed delay can meet the same holder every time and
+     starve the other source. After the invalid cycle the grant goes
+     to the other source whatever its ``REQ``, and comes back at once if
+     that ``REQ`` is clear.
 D8   A credit pulse in a cycle sets the channel's mask bit for the next
      grant.
 ===  ===================================================================
@@ -197,7 +202,7 @@ section 6, on two threads.
 model             states     rules fired  time   memory  result
 ================  =========  ===========  =====  ======  ======
 ``htt_messages``  1,530,020  8,923,434    90 s   132 MB  pass
-``htt_pick``      3,197,408  15,566,663   149 s  252 MB  pass
+``htt_pick``      2,494,486  11,504,560   141 s  152 MB  pass
 ================  =========  ===========  =====  ======  ======
 
 The pick model's checks were also seen to fail on seeded faults: a queue

@@ -65,10 +65,13 @@ read data and an error flag held steady.
 After its own reset each half acts only once it has seen the other idle: the
 ``clk`` half waits for the request low, the ``pclk`` half for the acknowledge
 low. The ``pclk`` half also sees the ``clk`` domain's reset through a
-synchronizer that asserts asynchronously. If that reset is seen during a
-transfer, the ``pclk`` half ends the transfer with ``apb_pslverr`` and drops
-the request. A write that the ``clk`` half applied before its reset is erased
-by that reset, so the write has not landed and the error is true.
+synchronizer that asserts asynchronously. If that reset is seen while the
+request of a transfer is raised, the ``pclk`` half ends the transfer with
+``apb_pslverr`` and drops the request. A write that the ``clk`` half applied
+before its reset is erased by that reset, so the write has not landed and the
+error is true. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are ``pclk``
+flops, so a reset that falls once the ready cycle has begun comes after the
+transfer.
 
 A window write is applied to both matcher copies before the acknowledge rises,
 so it takes effect for every header that arrives after the APB transfer
@@ -159,14 +162,17 @@ ordering models, *Abergele-HTT tunnel core: ordering models*, section 5).
 5.3 Request flags and grants
 ----------------------------
 
-Each queue registers one request flag for each of its two destinations:
+Each queue registers one request flag for each of its two destinations,
+together with the channels behind it:
 
 ``REQ[d]`` is set when the head of some channel for destination d will be
 eligible in the next cycle: pending, with a clear wait row and, for a bridge
 non-posted request, a free tag of its UnitID. An entry being written in this
 cycle counts with the wait row that it is written with. A younger entry that
 could pass a blocked head does not set the flag, so it never holds a grant
-that cannot be used.
+that cannot be used. The channels of the heads that set ``REQ[d]`` are
+registered beside it, so the transmit unit knows which credits each source
+waits for.
 
 Each transmit unit holds a grant register (source, valid, channel mask) and a
 credit counter for each channel. The channel mask is registered every cycle as
@@ -206,9 +212,14 @@ source when that source's ``REQ`` is set and either the holder's ``REQ`` is
 clear or the holder has just consumed; otherwise it re-grants the holder
 (parking). A grant whose holder's ``REQ`` is clear is switched at once,
 because the holder cannot pick under it in that cycle. A holder whose ``REQ``
-stays set for 4 cycles without a pick while the other source's ``REQ`` is set
-loses the grant: the transmit unit clears the grant's valid bit for a cycle,
-counts any consume message that then arrives, and grants the other source.
+stays set for 4 cycles without a pick, while the other source's ``REQ`` is set
+and a credit is in hand for one of the other source's channels, loses the
+grant: the transmit unit clears the grant's valid bit for a cycle, counts any
+consume message that then arrives, and grants the other source. While neither
+source has a credit that it can use, the grant stays with its holder, so the
+holder takes the next credit and the grant moves on at its consume. Sources
+that wait for the same scarce credit are therefore served in turn, whatever
+the partner's credit count and return time.
 
 Because the pick depends on the registered ``REQ`` seen by both sides, the
 transmit unit never takes a grant away in a cycle in which the holder can use
@@ -265,7 +276,8 @@ twice. A tag freed in cycle t is offered from cycle t+2.
 After reset each grant is valid on source 0. While a packet's beats are still
 going out, the grant is held invalid until the end of cycle t+b. A holder's
 stall is counted only while the grant is valid, both request flags are set and
-no consume is seen; on the fourth such cycle the grant is cleared for a cycle
+no consume is seen and the transmit credit mask holds a channel that the other
+source waits for; on the fourth such cycle the grant is cleared for a cycle
 and then moved to the other source.
 
 Read data is captured beside the macros only in the cycle after a read. The

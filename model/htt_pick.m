@@ -72,6 +72,7 @@ type
     entry   : array [entry_t] of entry_rec;
     offer   : offer_rec;
     req     : array [port_t] of boolean;
+    waits   : array [port_t] of array [channel_t] of boolean;
     last    : array [port_t] of boolean;
     rr      : pair_t;
     left    : beats_t;
@@ -173,6 +174,22 @@ begin
   return row_clear(h);
 end;
 
+-- a source waits on a channel if it has an eligible head there; u_q_b sends
+-- posted writes alone
+function waits_at(p: port_t; k: side_t; c: channel_t): boolean;
+begin
+  if k = QUEUE then return queue.waits[p][c];
+  elsif p = SHARED then return other.req & c = POSTED;
+  else return false;
+  end;
+end;
+
+-- the other source could send with a credit in hand
+function other_has_credit(p: port_t; k: side_t): boolean;
+begin
+  return exists c: channel_t do waits_at(p, k, c) & port[p].mask[c] end;
+end;
+
 function other_may_go(c: channel_t): boolean;
 begin
   return port[SHARED].valid & port[SHARED].holder = OTHER
@@ -245,6 +262,7 @@ var
   pick_d    : port_t;
   pick_c    : channel_t;
   req_next  : array [port_t] of boolean;
+  waits_next : array [port_t] of array [channel_t] of boolean;
   new_wait  : array [slot_t] of boolean;
   new_older : array [slot_t] of boolean;
   new_slot  : slot_t;
@@ -335,19 +353,23 @@ begin
 
   -- request flags from the registered state and the entry being written
   for dd: port_t do
-    req_next[dd] := exists g: entry_t do
-                      queue.entry[g].valid
-                      & queue.entry[g].pending
-                      & queue.entry[g].dest = dd
-                      & row_clear(g)
-                      & !(g / DEPTH = NONPOSTED & tags = 0)
-                    end;
+    for cc: channel_t do
+      waits_next[dd][cc] := exists g: entry_t do
+                              g / DEPTH = cc
+                              & queue.entry[g].valid
+                              & queue.entry[g].pending
+                              & queue.entry[g].dest = dd
+                              & row_clear(g)
+                              & !(g / DEPTH = NONPOSTED & tags = 0)
+                            end;
+    end;
     alias f: queue.offer do
       if f.full & f.dest = dd
          & (f.channel = POSTED | forall j: slot_t do !new_wait[j] end) then
-        req_next[dd] := true;
+        waits_next[dd][f.channel] := true;
       end;
     end;
+    req_next[dd] := exists cc: channel_t do waits_next[dd][cc] end;
   end;
 
   -- consume messages reach the transmit units
@@ -393,7 +415,7 @@ begin
       elsif ro & (!rh | just) then
         holder[p] := 1 - h;
         t.stuck := 0;
-      elsif t.valid & rh & ro then
+      elsif t.valid & rh & ro & other_has_credit(p, 1 - h) then
         if t.stuck = REVOKE_AFTER - 1 then
           valid[p] := false;
           t.revoked := true;
@@ -535,6 +557,7 @@ begin
     end;
   end;
   queue.req := req_next;
+  queue.waits := waits_next;
 end;
 end;
 
@@ -599,6 +622,9 @@ begin
   for p: port_t do
     queue.req[p] := false;
     queue.last[p] := false;
+    for c: channel_t do
+      queue.waits[p][c] := false;
+    end;
   end;
   queue.rr := 5;
   queue.left := 0;

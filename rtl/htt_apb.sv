@@ -160,6 +160,11 @@ module htt_apb (
   // Response
   // ---------------------------------------------------------------------------
 
+  // The three outputs are pclk registers alone, so they change only on a
+  // rising pclk edge. The answer takes core_ready itself, since the retimed
+  // copy misses a core reset in the last cycle before the ready cycle, whose
+  // write that reset erases. A reset that falls once the ready cycle has
+  // begun comes after the transfer.
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
       ready     <= 1'b0;
@@ -167,15 +172,13 @@ module htt_apb (
       read_data <= '0;
     end else begin
       ready     <= finish || refuse;
-      failed    <= refuse || lost || (answered && acknowledge_error);
-      read_data <= (answered && !request_write) ? acknowledge_data : '0;
+      failed    <= refuse || lost || (answered && (acknowledge_error || !core_ready));
+      read_data <= (answered && core_ready && !request_write && !acknowledge_error) ? acknowledge_data : '0;
     end
   end
 
-  // A core reset inside the ready cycle still fails the transfer, because
-  // the write it completes has just been erased
   assign apb_pready  = ready;
-  assign apb_pslverr = ready && (failed || !core_ready);
-  assign apb_prdata  = apb_pslverr ? '0 : read_data;
+  assign apb_pslverr = failed;
+  assign apb_prdata  = read_data;
 
 endmodule

@@ -130,7 +130,9 @@ module htt_brx #(
   // An unknown command is counted as such whatever its UnitID
   assign keep = known && (match0 || match1) && !nonposted_write;
 
-  assign channel[0] = (command[5:3] == 3'b101) || (command[5:3] == 3'b111);
+  // Unknown commands take the channel of their top bits, but for Atomic
+  // Read-Modify-Write (111101), a non-posted request
+  assign channel[0] = (command[5:3] == 3'b101) || ((command[5:3] == 3'b111) && (command != 6'b111101));
   assign channel[2] = (command[5:3] == 3'b110);
   assign channel[1] = !channel[0] && !channel[2];
 
@@ -249,6 +251,8 @@ module htt_brx #(
   assign buffer_address = 8'({write_slot, write_line});
   assign buffer_data    = in_data;
 
-  assign busy = in_valid || s2_valid || (data_left != '0);
+  // A control beat on the pins is decoded in the next cycle, so it counts
+  // as busy from the cycle it arrives in
+  assign busy = rx_valid || in_valid || s2_valid || (data_left != '0);
 
 endmodule

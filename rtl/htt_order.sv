@@ -24,6 +24,7 @@ module htt_order #(
   input  logic [1:0][2:0]            mask,
   input  logic                       read_free,
   output logic [1:0]                 request,
+  output logic [1:0][2:0]            request_channel,
 
   output logic                       pick,
   output logic                       pick_dest,
@@ -67,6 +68,7 @@ module htt_order #(
   logic                            new_clear;
   logic                            new_behind;
   logic [1:0]                      request_next;
+  logic [1:0][2:0]                 request_channel_next;
 
   // ---------------------------------------------------------------------------
   // Heads
@@ -256,18 +258,26 @@ module htt_order #(
                       (write_channel[1] && pending_cd[1][write_dest]) ||
                       (write_channel[2] && pending_cd[2][write_dest]);
 
+  // The channels whose heads wait for each destination, so that the
+  // transmit unit knows which credits a source can use
   always_comb begin
     for (int d = 0; d < 2; d++) begin
-      request_next[d] = ready_cd[0][d] || ready_cd[1][d] || ready_cd[2][d] ||
-                        (write && (write_dest == d[0]) && new_clear && write_ready && !new_behind);
+      for (int c = 0; c < 3; c++) begin
+        request_channel_next[d][c] = ready_cd[c][d] ||
+                                     (write && (write_dest == d[0]) && new_clear && write_ready && !new_behind &&
+                                      write_channel[c]);
+      end
+      request_next[d] = (request_channel_next[d] != '0);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request <= '0;
+      request         <= '0;
+      request_channel <= '0;
     end else begin
-      request <= request_next;
+      request         <= request_next;
+      request_channel <= request_channel_next;
     end
   end
 

@@ -147,8 +147,9 @@ module htt_rx #(
   assign known    = request || read_response || target_done;
   assign has_data = posted_write || nonposted_write || read_response;
 
-  // Unknown commands take the channel of their top bits
-  assign channel[0] = (command[5:3] == 3'b101) || (command[5:3] == 3'b111);
+  // Unknown commands take the channel of their top bits, but for Atomic
+  // Read-Modify-Write (111101), a non-posted request
+  assign channel[0] = (command[5:3] == 3'b101) || ((command[5:3] == 3'b111) && (command != 6'b111101));
   assign channel[2] = (command[5:3] == 3'b110);
   assign channel[1] = !channel[0] && !channel[2];
 
@@ -313,6 +314,8 @@ module htt_rx #(
   assign buffer_address = 9'({write_slot, write_line});
   assign buffer_data    = in_data;
 
-  assign busy = in_valid || s2_valid || (data_left != '0);
+  // A control beat on the pins is decoded in the next cycle, so it counts
+  // as busy from the cycle it arrives in
+  assign busy = rx_valid || in_valid || s2_valid || (data_left != '0);
 
 endmodule

@@ -131,6 +131,7 @@ module htt_tunnel #(
   logic [2:0][1:0]      queue_grant;
   logic [2:0][1:0][2:0] queue_mask;
   logic [2:0][1:0]      queue_request;
+  logic [2:0][1:0][2:0] queue_request_channel;
   logic [2:0][1:0]      queue_consume;
   logic [2:0][2:0]      queue_channel;
   logic [2:0][2:0]      queue_beats;
@@ -390,6 +391,7 @@ module htt_tunnel #(
     .grant                 (queue_grant[0]),
     .mask                  (queue_mask[0]),
     .request               (queue_request[0]),
+    .request_channel       (queue_request_channel[0]),
     .consume               (queue_consume[0]),
     .consume_channel       (queue_channel[0]),
     .consume_beats         (queue_beats[0]),
@@ -428,6 +430,7 @@ module htt_tunnel #(
     .grant                 (queue_grant[1]),
     .mask                  (queue_mask[1]),
     .request               (queue_request[1]),
+    .request_channel       (queue_request_channel[1]),
     .consume               (queue_consume[1]),
     .consume_channel       (queue_channel[1]),
     .consume_beats         (queue_beats[1]),
@@ -467,6 +470,7 @@ module htt_tunnel #(
     .grant                 (queue_grant[2]),
     .mask                  (queue_mask[2]),
     .request               (queue_request[2]),
+    .request_channel       (queue_request_channel[2]),
     .consume               (queue_consume[2]),
     .consume_channel       (queue_channel[2]),
     .consume_beats         (queue_beats[2]),
@@ -533,6 +537,7 @@ module htt_tunnel #(
     .tx_data         (a_tx_data),
     .tx_credit       (a_tx_credit),
     .request         ({queue_request[2][0], queue_request[1][0]}),
+    .request_channel ({queue_request_channel[2][0], queue_request_channel[1][0]}),
     .consume         ({queue_consume[2][0], queue_consume[1][0]}),
     .consume_channel ({queue_channel[2], queue_channel[1]}),
     .consume_beats   ({queue_beats[2], queue_beats[1]}),
@@ -550,6 +555,7 @@ module htt_tunnel #(
     .tx_data         (b_tx_data),
     .tx_credit       (b_tx_credit),
     .request         ({queue_request[2][1], queue_request[0][0]}),
+    .request_channel ({queue_request_channel[2][1], queue_request_channel[0][0]}),
     .consume         ({queue_consume[2][1], queue_consume[0][0]}),
     .consume_channel ({queue_channel[2], queue_channel[0]}),
     .consume_beats   ({queue_beats[2], queue_beats[0]}),
@@ -567,6 +573,7 @@ module htt_tunnel #(
     .tx_data         (br_in_data),
     .tx_credit       (br_in_credit),
     .request         ({queue_request[1][1], queue_request[0][1]}),
+    .request_channel ({queue_request_channel[1][1], queue_request_channel[0][1]}),
     .consume         ({queue_consume[1][1], queue_consume[0][1]}),
     .consume_channel ({queue_channel[1], queue_channel[0]}),
     .consume_beats   ({queue_beats[1], queue_beats[0]}),

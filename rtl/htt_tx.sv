@@ -13,6 +13,7 @@ module htt_tx (
   input  logic [2:0]           tx_credit,
 
   input  logic [1:0]           request,
+  input  logic [1:0][2:0]      request_channel,
   input  logic [1:0]           consume,
   input  logic [1:0][2:0]      consume_channel,
   input  logic [1:0][2:0]      consume_beats,
@@ -41,6 +42,7 @@ module htt_tx (
   logic             grant_valid;
   logic             holder_request;
   logic             other_request;
+  logic             other_credit;
   logic             blocked;
   logic [1:0]       hold_count;
   logic             switch_source;
@@ -116,7 +118,12 @@ module htt_tx (
   // request is clear, so the grant may move at once.
   assign switch_source = revoked || (other_request && (!holder_request || consumed));
 
-  assign stalled = grant_valid && holder_request && other_request && !consumed;
+  // A holder that does not pick is stalled only while the other source has a
+  // credit for a channel its heads wait for. While neither can send, the
+  // grant stays, so the source that takes the next credit is the holder and
+  // the grant moves on at its consume.
+  assign other_credit = (request_channel[!grant_source] & mask) != '0;
+  assign stalled      = grant_valid && holder_request && other_request && !consumed && other_credit;
   assign revoke  = stalled && (stall_count == 2'(STALL_LIMIT - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -63,6 +63,7 @@ reason = "registers are word-aligned, so the byte offset is ignored, and no regi
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
+to     = ["u_reset_sync.*", "u_apb.u_pclk_reset.*", "u_apb.u_core_reset.*"]
 modes  = ["func"]
 reason = "outside resets, asserted at any time and released through two-stage synchronizers"
 
