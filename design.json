@@ -66,7 +66,11 @@
       "+test=apb_reset",
       "+test=registers",
       "+test=random",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=guard_decode",
+      "+test=grant_turns",
+      "+test=atomic_drop",
+      "+test=apb_ready_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -68,6 +68,8 @@ package htt_model_pkg;
       KIND_WRITE, KIND_READ, KIND_FLUSH: return VC_NONPOSTED;
       KIND_READ_RESPONSE, KIND_TARGET_DONE: return VC_RESPONSE;
       default: begin
+        // Atomic Read-Modify-Write (111101) is a non-posted request
+        if (command == 6'b111101)   return VC_NONPOSTED;
         if (command[5:3] == 3'b110) return VC_RESPONSE;
         if (command[5:3] == 3'b111) return VC_POSTED;
         return VC_NONPOSTED;
@@ -360,7 +362,8 @@ package htt_model_pkg;
 
       packet.id      = next_id++;
       packet.arrival = cycle;
-      if (packet.beats.size() != packet.beat_count())
+      // an unknown command is dropped with whatever data beats follow it
+      if (packet.kind != KIND_UNKNOWN && packet.beats.size() != packet.beat_count())
         fail($sformatf("bench built %s with %0d beats", packet.describe(), packet.beats.size()));
 
       destination = route(packet, host_side, reason);
