@@ -16,7 +16,7 @@ export PDK_ROOT PDK FLOW_HOME
 
 include tools/tools.mk
 
-.PHONY: all setup cells synth FORCE
+.PHONY: all setup cells macro_antenna synth FORCE
 FORCE:
 
 all: synth
@@ -72,6 +72,31 @@ setup: $(SETUP_DIR)/done
 cells:
 	$(TCLSH) flow/cells/cells.tcl flow/cells
 	$(KLAYOUT) -zz -r flow/cells/npc_pairs.py -rd kit_gds=$(CELL_GDS) -rd out=flow/cells/npc_pairs.txt
+
+# ------------------------------------------------------------------------------
+# SRAM antenna figures
+# ------------------------------------------------------------------------------
+
+# The kit's SRAM LEFs carry no antenna figures, and the set-up only removes.
+# The gate area behind each input pin is measured on the macro's own layout,
+# and the flow and sign-off read LEF copies that carry it.
+MACRO_ANTENNA_DIR := build/macro_antenna
+MACRO_ANTENNA_LEF := $(foreach sram,$(SRAMS),$(MACRO_ANTENNA_DIR)/$(sram).lef)
+
+$(MACRO_ANTENNA_DIR)/inputs.sha: STAGE_COMMAND = macro_antenna.py $(KIT)
+$(MACRO_ANTENNA_DIR)/inputs.sha: STAGE_INPUTS = flow/macro_antenna.py \
+    $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(sram).gds $(KIT)/sky130_sram_macros/lef/$(sram).lef)
+
+$(MACRO_ANTENNA_DIR)/done: $(MACRO_ANTENNA_DIR)/inputs.sha
+	rm -f $(MACRO_ANTENNA_DIR)/*.lef $(MACRO_ANTENNA_DIR)/*.txt $@
+	for sram in $(SRAMS); do \
+	    $(KLAYOUT) -zz -r flow/macro_antenna.py -rd gds=$(KIT)/sky130_sram_macros/gds/$$sram.gds \
+	        -rd lef=$(KIT)/sky130_sram_macros/lef/$$sram.lef -rd table=$(MACRO_ANTENNA_DIR)/$$sram.antenna.txt \
+	        -rd lef_out=$(MACRO_ANTENNA_DIR)/$$sram.lef || exit 1; \
+	done
+	touch $@
+
+macro_antenna: $(MACRO_ANTENNA_DIR)/done
 
 # ------------------------------------------------------------------------------
 # Synthesis

@@ -907,6 +907,25 @@ the kit, the cell lists, the layer RC (the best fit and its report while no
 fit holds, as now), and the margins with the drift report and the two
 scripts that measure it. It fails when any of these is missing.
 
+The kit's SRAM LEFs carry no antenna figures, and the set-up copies them
+unchanged. The gate area behind each SRAM input pin is measured on the macro's
+own layout in the kit's GDS (``flow/macro_antenna.py``, a connectivity
+extraction from the pin label to every gate that the pin's net reaches through
+poly and metal) and agrees with the kit's transistor netlists on every pin.
+The following table gives the figures, which are the same for both macros.
+
+==========================================  =========  ===============================
+pins                                        gate area  driven cell
+==========================================  =========  ===============================
+``din0``, ``wmask0``, ``addr0``, ``addr1``  0.600 um2  D input of one register
+``csb0``, ``csb1``, ``web0``                0.600 um2  D input of one register
+``clk0``, ``clk1``                          0.222 um2  first inverter of the clock tree
+==========================================  =========  ===============================
+
+No input pin reaches diffusion. A stage of its own, after the set-up, writes
+LEF copies that carry these figures, and the flow and sign-off read those
+copies, so the antenna checks and repair judge every net into the macros.
+
 13.1 Cell spacing and extraction
 --------------------------------
 

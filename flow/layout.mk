@@ -22,9 +22,9 @@ CONGESTION_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit
 # Floorplan: outline, macros, pins, taps, scan flops and power grid
 # ------------------------------------------------------------------------------
 
-$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/done
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/done $(MACRO_ANTENNA_DIR)/done
 $(FLOORPLAN_DIR)/inputs.sha: STAGE_COMMAND = $(PNR_RUN) flow/floorplan.tcl $(shell $(PNR_VERSION))$(if $(MACRO_ARRANGEMENT), MACRO_ARRANGEMENT=$(MACRO_ARRANGEMENT))
-$(FLOORPLAN_DIR)/inputs.sha: STAGE_INPUTS = $(SETUP_DIR)/inputs.sha $(SYNTH_DIR)/htt_tunnel.v \
+$(FLOORPLAN_DIR)/inputs.sha: STAGE_INPUTS = $(SETUP_DIR)/inputs.sha $(SYNTH_DIR)/htt_tunnel.v $(MACRO_ANTENNA_LEF) \
     flow/settings.tcl flow/floorplan.tcl flow/macros_rows.tcl flow/macros_edges.tcl \
     flow/scan_swap.tcl flow/pdn.tcl
 

@@ -31,7 +31,9 @@ set final_dir      [setting_from_env FINAL_DIR build/eco]
 # Views of the set-up
 source $setup_dir/kit.tcl
 set tech_lef       $kit(tech_lef)
-set cell_lefs      [concat $kit(cell_lef) $kit(macro_lef)]
+# SRAM LEFs with the gate area measured on the macro layouts
+set macro_lefs     [lmap lef $kit(macro_lef) {file join build/macro_antenna [file tail $lef]}]
+set cell_lefs      [concat $kit(cell_lef) $macro_lefs]
 set slow_libs      [concat [list $kit(lib,slow)] $kit(macro_lib)]
 set fast_libs      [concat [list $kit(lib,fast)] $kit(macro_lib)]
 

@@ -5,8 +5,7 @@
 #
 # Usage: tclsh flow/setup.tcl OUTPUT_DIR
 #
-# Every view written here is a kit file, whole or with parts taken out, except
-# the SRAM LEFs, which gain the antenna gate area that the kit leaves out.
+# Every view written here is a kit file, whole or with parts taken out.
 
 if {[llength $argv] != 1} {
     puts stderr "usage: tclsh flow/setup.tcl OUTPUT_DIR"
@@ -128,39 +127,6 @@ foreach sram $srams {
 }
 
 # ------------------------------------------------------------------------------
-# SRAM LEF with antenna gate area
-# ------------------------------------------------------------------------------
-
-# The kit's SRAM LEFs have no antenna figures, so the router cannot see an
-# antenna fault on nets into them. Each input pin gets a small gate area.
-set antenna_line "      ANTENNAGATEAREA 0.06 ;"
-
-foreach sram $srams {
-    set name $sram.lef
-    set kept {}
-    set added 0
-    set pin ""
-    foreach line [split [read_file [file join $sram_dir lef $name]] \n] {
-        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
-            set input 0
-        }
-        if {[regexp {^\s*ANTENNA} $line]} {
-            error "$name: pin $pin already has antenna figures"
-        }
-        lappend kept $line
-        if {$pin ne "" && [regexp {^\s*DIRECTION\s+INPUT\s*;} $line]} {
-            lappend kept $antenna_line
-            incr added
-        }
-    }
-    if {!$added} {
-        error "$name: no input pins found"
-    }
-    write_file [file join $out_dir $name] [join $kept \n]
-    puts [format "setup: %-50s %3d input pins given antenna area" $name $added]
-}
-
-# ------------------------------------------------------------------------------
 # Standard-cell LEF with diodes of diffusion alone
 # ------------------------------------------------------------------------------
 
@@ -198,7 +164,7 @@ puts [format "setup: %-50s %3d antenna cell gate areas removed" $name $removed]
 # Copied so that the set-up folder holds every view that the flow reads.
 set tech_lef [file join $cell_dir techlef sky130_fd_sc_hd__nom.tlef]
 set cell_lef [list [file join $cell_dir lef sky130_fd_sc_hd.lef] [file join $cell_dir lef sky130_ef_sc_hd.lef]]
-foreach view [list $tech_lef [lindex $cell_lef 1]] {
+foreach view [concat [list $tech_lef [lindex $cell_lef 1]] [lmap sram $srams {file join $sram_dir lef $sram.lef}]] {
     write_file [file join $out_dir [file tail $view]] [read_file $view]
     puts [format "setup: %-50s copied" [file tail $view]]
 }

@@ -28,15 +28,15 @@ sdc  = ["constraints/shift.sdc"]
 # Macros
 # ------------------------------------------------------------------------------
 
-# The run-time LEF copies carry antenna gate area on every input pin, which
-# the kit's LEFs lack.
+# The LEF copies carry the gate area behind every input pin, measured on the
+# macro's own layout, which the kit's LEFs lack.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/setup/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef  = "build/macro_antenna/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef  = "build/setup/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef  = "build/macro_antenna/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name   = ["u_buf_*.u_sram_*.u_macro/addr0*", "u_buf_*.u_sram_*.u_macro/addr1*", "u_buf_*.u_sram_*.u_macro/wmask0*"]
