@@ -103,6 +103,9 @@ macro_antenna: $(MACRO_ANTENNA_DIR)/done
 # ------------------------------------------------------------------------------
 
 SYNTH_DIR     := build/synth
+
+# Plan section 11: the count fails above this at every synthesis and placement
+MAX_CELLS     := 150000
 SYNTH_SDC     := constraints/func.sdc
 SYNTH_THREADS ?= 4
 
@@ -111,7 +114,7 @@ RTL_FILES = $(filter-out +%,$(RTL_LIST))
 RTL_INC   = $(wildcard $(patsubst +incdir+%,%/*,$(filter +incdir+%,$(RTL_LIST))))
 
 $(SYNTH_DIR)/inputs.sha: $(SETUP_DIR)/done
-$(SYNTH_DIR)/inputs.sha: STAGE_COMMAND = $(SYNTH_RUN) $(shell $(SYNTH_VERSION)) $(SYNTH_SDC) $(RTL_LIST)
+$(SYNTH_DIR)/inputs.sha: STAGE_COMMAND = $(SYNTH_RUN) $(shell $(SYNTH_VERSION)) $(SYNTH_SDC) $(RTL_LIST) max=$(MAX_CELLS)
 $(SYNTH_DIR)/inputs.sha: STAGE_INPUTS = $(SETUP_DIR)/inputs.sha tools/synth.tcl scripts/cell_count.tcl \
     $(wildcard constraints/*.sdc) $(RTL_FILES) $(RTL_INC)
 
@@ -121,7 +124,7 @@ $(SYNTH_DIR)/done: $(SYNTH_DIR)/inputs.sha
 	printf '%s\n' $(RTL_LIST) > $(SYNTH_DIR)/rtl.f
 	$(SYNTH_RUN) $(SETUP_DIR)/kit.tcl $(SYNTH_DIR)/rtl.f $(SYNTH_SDC) $(SYNTH_DIR) $(SYNTH_THREADS) \
 	    2>&1 | tee $(SYNTH_DIR)/synth.log
-	$(TCLSH) scripts/cell_count.tcl $(SYNTH_DIR)/htt_tunnel.v $(SYNTH_DIR)/cell_count.txt \
+	$(TCLSH) scripts/cell_count.tcl -max $(MAX_CELLS) $(SYNTH_DIR)/htt_tunnel.v $(SYNTH_DIR)/cell_count.txt \
 	    $(SETUP_SLOW_LIB) $(SETUP_SRAM_LIB)
 	touch $@
 

@@ -44,14 +44,17 @@ floorplan: $(FLOORPLAN_DIR)/htt_tunnel.odb
 PLACE_SEED ?=
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/htt_tunnel.odb
-$(PLACE_DIR)/inputs.sha: STAGE_COMMAND = $(PNR_RUN) flow/place.tcl $(shell $(PNR_VERSION)) seed=$(PLACE_SEED)
-$(PLACE_DIR)/inputs.sha: STAGE_INPUTS = $(FLOORPLAN_DIR)/inputs.sha flow/settings.tcl flow/place.tcl \
+$(PLACE_DIR)/inputs.sha: STAGE_COMMAND = $(PNR_RUN) flow/place.tcl $(shell $(PNR_VERSION)) seed=$(PLACE_SEED) \
+    max=$(MAX_CELLS)
+$(PLACE_DIR)/inputs.sha: STAGE_INPUTS = $(FLOORPLAN_DIR)/inputs.sha flow/settings.tcl flow/place.tcl scripts/cell_count.tcl \
     flow/scan_stitch.tcl flow/reset_tree.tcl $(FUNC_SDC) constraints/common.sdc $(wildcard flow/layer_rc.tcl) \
     $(wildcard tools/place_options.tcl)
 
 $(PLACE_DIR)/htt_tunnel.odb: $(PLACE_DIR)/inputs.sha
 	rm -f $@ $(PLACE_DIR)/htt_tunnel.def $(PLACE_DIR)/htt_tunnel.v $(PLACE_DIR)/scan_chains.txt
 	PLACE_SEED=$(PLACE_SEED) $(PNR_RUN) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
+	$(TCLSH) scripts/cell_count.tcl -max $(MAX_CELLS) $(PLACE_DIR)/htt_tunnel.v $(PLACE_DIR)/cell_count.txt \
+	    $(SETUP_SLOW_LIB) $(SETUP_SRAM_LIB)
 	LAYOUT_DEF=$(PLACE_DIR)/htt_tunnel.def LAYOUT_PICTURE=$(PLACE_DIR)/htt_tunnel.png \
 	    $(PICTURE_RUN) > $(PLACE_DIR)/picture.log 2>&1
 

@@ -3,13 +3,23 @@
 # Counts cells, flops and buffers of a netlist
 # ==============================================================================
 #
-# Usage: tclsh scripts/cell_count.tcl NETLIST REPORT LIBERTY...
+# Usage: tclsh scripts/cell_count.tcl [-max CELLS] NETLIST REPORT LIBERTY...
 #
 # Cells are classed by their Liberty, so every master in the netlist must be
-# found in the files given.
+# found in the files given. With -max, the count fails when the netlist holds
+# more than CELLS cells, macros included (plan section 11: 150,000 at every
+# synthesis and placement).
 
+set max_cells ""
+if {[lindex $argv 0] eq "-max"} {
+    set argv [lassign $argv -> max_cells]
+    if {![string is integer -strict $max_cells] || $max_cells <= 0} {
+        puts stderr "cell_count: -max needs a positive cell count, not '$max_cells'"
+        exit 2
+    }
+}
 if {[llength $argv] < 3} {
-    puts stderr "usage: tclsh scripts/cell_count.tcl NETLIST REPORT LIBERTY..."
+    puts stderr "usage: tclsh scripts/cell_count.tcl \[-max CELLS\] NETLIST REPORT LIBERTY..."
     exit 2
 }
 set argv [lassign $argv netlist report]
@@ -102,7 +112,15 @@ foreach {label key} {
 } {
     lappend lines [format "%-14s %8d" $label $count($key)]
 }
+if {$max_cells ne ""} {
+    lappend lines [format "%-14s %8d" "bound" $max_cells]
+}
 set channel [open $report w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
+
+if {$max_cells ne "" && $count(cells) > $max_cells} {
+    puts stderr "cell_count: $count(cells) cells in $netlist, above the bound of $max_cells"
+    exit 1
+}
