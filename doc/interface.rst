@@ -226,8 +226,13 @@ back. After reset each grant is parked on the port's first source (plan,
 section 4).
 
 Each port that the offered load saturates carries one 64-byte write every 5
-cycles, as long as the credit round trip of each virtual channel stays under
-``5 D`` cycles. Where two sources feed one transmit port, the core grants them
+cycles, as long as the credit loop of each virtual channel stays within ``5 D``
+cycles. The core takes 9 cycles from a control beat on a receive port to the
+credit pulse that returns its entry, and 5 cycles from a transmit credit pulse
+to the control beat that it allows. Full rate therefore holds while a partner
+sends each packet within ``5 D - 9`` cycles of the receive credit pulse that
+allows it, and returns each transmit credit within ``5 D - 5`` cycles of the
+control beat that took it. Where two sources feed one transmit port, the core grants them
 in turn, so each source gets one write in 10 cycles.
 
 5. Registers
@@ -238,6 +243,7 @@ four-phase handshake, so every access takes several ``pclk`` cycles with
 ``apb_pready`` low. Registers are 32 bits wide. The following table gives the
 map. Unused bits read zero, and writes to them are ignored. An address that
 the table does not list reads zero, and a write to it has no effect and
+completes without error. A write to ``ID`` or ``STATUS`` has no effect and
 completes without error.
 
 ===========  ==============  ======  ==========  =====================================================
@@ -249,17 +255,20 @@ offset       name            access  reset       contents
 0x00C        ``STATUS``      RO      0x0         [6:0] outstanding bridge tags, [8] a queue holds an
                                                  entry, [9] a receive pipeline holds a packet,
                                                  [10] a bridge request awaits its response
-0x010        ``ERR_CMD``     RW1C    0x0         [15:0] dropped unknown commands, saturating
-0x014        ``ERR_RESP``    RW1C    0x0         [15:0] dropped unmatched bridge responses, saturating
-0x018        ``ERR_BRIDGE``  RW1C    0x0         [15:0] dropped bridge packets, saturating
+0x010        ``ERR_CMD``     RW      0x0         [15:0] dropped unknown commands, saturating
+0x014        ``ERR_RESP``    RW      0x0         [15:0] dropped unmatched bridge responses, saturating
+0x018        ``ERR_BRIDGE``  RW      0x0         [15:0] dropped bridge packets, saturating
 0x100 + 16w  ``WBASE[w]``    RW      0x0         [27:0] window w base, address bits 39:12
 0x104 + 16w  ``WLIMIT[w]``   RW      0x0         [27:0] window w limit, address bits 39:12
 0x108 + 16w  ``WCTRL[w]``    RW      0x0         [0] window w ``enable``
 ===========  ==============  ======  ==========  =====================================================
 
-Here w runs from 0 to 15. A write of any value to an ``ERR_*`` register clears
-it. A window write takes effect for every control beat that arrives after the
-write's APB transfer has completed.
+Here w runs from 0 to 15. ``id0`` and ``id1`` must differ. A write of any
+value to an ``ERR_*`` register clears it. A window write takes effect for
+every control beat that arrives after the write's APB transfer has completed.
+A control beat that arrives during the transfer is matched with the old or the
+new value, and once a control beat of a source has seen the new value, every
+later one of that source does.
 
 5.1 Guarded writes
 ------------------
@@ -273,9 +282,12 @@ effect while any of the following holds:
 - a non-posted request sent to ``br_in`` has not yet had a response from
   ``br_out`` sent on to the host side.
 
-``STATUS`` shows each condition. The count behind the last condition falls
-only when a response from ``br_out`` is sent on, so a bridge response that is
-dropped leaves the guard set until ``rst_n``.
+``STATUS`` shows each condition. A receive pipeline holds a packet from the
+cycle in which its first beat is on the receive pins. The count behind the
+last condition falls only when a response from ``br_out`` is sent on, so a
+bridge response that is dropped leaves the guard set until ``rst_n``. At most
+255 non-posted requests sent to ``br_in`` may await their responses. The
+bridge sends a response only for a request that it received on ``br_in``.
 
 6. Resets
 =========
@@ -296,7 +308,9 @@ so every partner is reset with the core. While the ``clk`` domain is in reset:
 After ``rst_n`` rises the ``pclk`` side sees the ``clk`` domain out of reset
 two ``pclk`` cycles later at most plus the synchronizer's two cycles; an APB
 access that completes before then returns ``apb_pslverr``. An access that
-starts later completes normally.
+starts later completes normally. An access that starts within those cycles
+either completes with ``apb_pslverr`` and has no effect, or completes
+normally.
 
 6.2 Reset of the ``pclk`` domain
 --------------------------------

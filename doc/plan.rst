@@ -361,8 +361,11 @@ D   synthesized cells  placed cells  flops
 24  75,339             about 88,500  28,410
 ==  =================  ============  ======
 
-D = 23 comes nearest, and is the depth of this release. It allows a credit
-round trip of up to 114 cycles at full rate.
+D = 23 comes nearest, and is the depth of this release. A credit loop of
+``5 D`` = 115 cycles holds the core's own 9 cycles from a header to its
+receive credit pulse and 5 cycles from a credit pulse to the control beat that
+it allows, so a partner has up to 106 cycles to send on a receive credit and
+110 cycles to return a transmit credit (interface, section 4.3).
 
 8.2 Flops
 ---------
