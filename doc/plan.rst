@@ -903,10 +903,11 @@ extracted sign-off.
 
 The release lives in ``flow/``: the set-up script ``setup.tcl``, the cell
 lists in ``flow/cells`` with their generator ``cells.tcl`` and the npc pairs
-from ``npc_pairs.py``, the stage margins in ``settings.tcl``, and the layer RC
-as ``flow/layer_rc.tcl`` once a fit holds. After ``make signoff``, ``make
-flow_release`` gathers into ``build/flow_release`` the set-up as built from
-the kit, the cell lists, the layer RC (the best fit and its report while no
+from ``npc_pairs.py``, the SRAM antenna script ``macro_antenna.py``, the
+stage margins in ``settings.tcl``, and the layer RC as ``flow/layer_rc.tcl``
+once a fit holds. After ``make signoff``, ``make flow_release`` gathers into
+``build/flow_release`` the set-up as built from the kit, the cell lists, the
+SRAM LEFs with their antenna figures, the layer RC (the best fit and its report while no
 fit holds, as now), and the margins with the drift report and the two
 scripts that measure it. It fails when any of these is missing.
 
