@@ -67,10 +67,7 @@
       "+test=registers",
       "+test=random",
       "+test=random +seed=2",
-      "+test=guard_decode",
-      "+test=grant_turns",
-      "+test=atomic_drop",
-      "+test=apb_ready_reset"
+      "+test=port_faults"
     ]
   },
   "spec": "doc/plan.rst",
