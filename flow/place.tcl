@@ -367,6 +367,41 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# Tie cells back beside their loads
+# Improvement and repair move some loads after their tie cells were placed
+# (a synchronizer's first stage 67 um away from its tie cell in run 48).
+# Each tie cell that alone drives a standard cell farther away than the
+# reach moves onto that cell and is legalized beside it.
+set reach [ord::microns_to_dbu $tie_reach]
+set followed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_cell} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+            continue
+        }
+        set loads [lsearch -all -inline -not [$net getITerms] $iterm]
+        if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+            continue
+        }
+        set load [[lindex $loads 0] getBBox]
+        set cell [$inst getBBox]
+        set x [expr {([$load xMin] + [$load xMax]) / 2}]
+        set y [expr {([$load yMin] + [$load yMax]) / 2}]
+        if {abs($x - ([$cell xMin] + [$cell xMax]) / 2) + abs($y - ([$cell yMin] + [$cell yMax]) / 2) > $reach} {
+            move_to $inst [list $x $y]
+            incr followed
+        }
+    }
+}
+puts [format "tie cells     %d moved back beside their loads" $followed]
+if {$followed > 0} {
+    detailed_placement
+}
+
 # Where rows are full the legalizer can push a cell beside a macro out of
 # reach. Such a driver or capture register goes back beside its pin and is
 # legalized again, for a few rounds, with a margin for the later stages.

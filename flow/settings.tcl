@@ -460,9 +460,11 @@ set sram_reach     50.0
 set sram_buffer    sky130_fd_sc_hd__buf_4
 set sram_pull      6.0
 
-# Tie cell, and its gap from the load that it alone drives, in microns
+# Tie cell, its gap from the load that it alone drives, and how far that
+# load may move away from it before the tie cell follows, in microns
 set tie_cell       sky130_fd_sc_hd__conb_1
 set tie_separation 5.0
+set tie_reach      15.0
 
 # =============================================================================
 # Clock tree
