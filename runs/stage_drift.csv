@@ -20,3 +20,4 @@ run,seed,reference,place,cts,groute,route
 46d,4,route,2.124,1.801,1.141,n/a
 46e,5,route,2.847,2.590,1.574,n/a
 47,2,signoff,1.299,1.339,1.186,0.080
+48,2,signoff,1.405,1.498,1.043,0.054
