@@ -22,9 +22,9 @@ set_propagated_clock [get_clocks {pclk}]
 # Registers outside the block, clocked at the mean arrival at the block's
 # registers in ns, by corner, with the corner taken from the views loaded
 set outside_arrival {
-    ss_100C_1v60 {clk 5.2161 pclk 0.8973}
-    tt_025C_1v80 {clk 2.8853 pclk 0.5174}
-    ff_n40C_1v95 {clk 1.9270 pclk 0.3613}
+    ss_100C_1v60 {clk 4.7339 pclk 0.8409}
+    tt_025C_1v80 {clk 2.6358 pclk 0.4837}
+    ff_n40C_1v95 {clk 1.7720 pclk 0.3373}
 }
 set outside_corner {}
 foreach {name arrival} $outside_arrival {
