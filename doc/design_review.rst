@@ -278,6 +278,12 @@ of the flow gave mean early arrivals of 4.31 to 4.96 ns at ss, and seed 2
 the longest. Where the builder spends the difference was not traced. F6 is
 open again on release 1.6.
 
+Release 1.7 (run 49), with the same seed on the mended RTL, gives 4.763 ns
+of mean ``clk`` arrival at ss, a clock pin slew of 106.9 ps at tt and clock
+power of 38.1 mW, and port skew of 0.402 ns, the largest since release 1.0.
+F6 is closed on that layout, with the tree's dependence on the placement
+left as a weakness.
+
 6. Review of the macros along the edges
 =======================================
 

@@ -90,6 +90,7 @@ run  D    stage         WNS ns  TNS ns   hold ns  overflow  DRC  cells         u
 46e  23   route         +1.604  0.0      +0.105   2,324     0    n/a           n/a            1.456   as 46b, seed 5, 7 threads; placement drift 2.847 ns over its margin on reset pins, fit 9.12%
 47   23   sign-off      +1.277  0.0      +0.097   9,182     0    87,530        45.5% / n/a    1.456   release 1.6 from a fresh clone of be1b99e, placement seed 2; layer RC fit 3.63% on both routes
 48   23   sign-off      +1.640  0.0      +0.096   11,349    0    87,768        45.5% / n/a    1.456   release attempt from a fresh clone of 7d5b383, port-fault mends; a 67 um tie net, 14 bench runs
+49   23   sign-off      +1.641  0.0      +0.093   10,625    0    87,768        45.5% / n/a    1.456   release 1.7 from a fresh clone of c84aca4, tie cells follow their loads; layer RC fit 5.30% (open)
 ===  ===  ============  ======  =======  =======  ========  ===  ============  =============  ======  ============================================================
 
 Utilization follows the plan's definition (section 9.1), at placement and

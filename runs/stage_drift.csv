@@ -21,3 +21,4 @@ run,seed,reference,place,cts,groute,route
 46e,5,route,2.847,2.590,1.574,n/a
 47,2,signoff,1.299,1.339,1.186,0.080
 48,2,signoff,1.405,1.498,1.043,0.054
+49,2,signoff,1.204,1.808,1.165,0.068
