@@ -908,7 +908,7 @@ stage margins in ``settings.tcl``, and the layer RC as ``flow/layer_rc.tcl``
 once a fit holds. After ``make signoff``, ``make flow_release`` gathers into
 ``build/flow_release`` the set-up as built from the kit, the cell lists, the
 SRAM LEFs with their antenna figures, the layer RC (the best fit and its report while no
-fit holds, as now), and the margins with the drift report and the two
+fit holds, as in release 1.7), and the margins with the drift report and the two
 scripts that measure it. It fails when any of these is missing.
 
 The kit's SRAM LEFs carry no antenna figures, and the set-up copies them
@@ -1238,8 +1238,12 @@ among the known weaknesses.
 
 Release 1.6 (run 47) fitted to 3.63% worst (mean 1.11%, no path over 5%) on
 its new global route and again on the route that its own values give, with
-the platform's values at 5.43% on the same route. The flow release carries
-these values.
+the platform's values at 5.43% on the same route. Release 1.7 (run 49), on
+the same seed with the mended RTL, missed at 5.30% (6 paths over 5%, the
+platform's values 7.00%), while run 48, whose layout differs from it by one
+tie cell's place at placement and all that followed, fitted to 3.39% on both
+routes. The flow release carries run 49's best fit and its report, and the
+miss stands in the pending list.
 
 13.3 Stage margins
 ------------------
@@ -1455,8 +1459,9 @@ the placement margin does not cover the spread between seeds (README, known
 weaknesses).
 
 Release 1.6 (run 47, commit be1b99e, seed 2) drifted 1.299, 1.339, 1.186
-and 0.080 ns against sign-off's extraction, each inside its margin, and has
-joined ``runs/stage_drift.csv``.
+and 0.080 ns against sign-off's extraction, each inside its margin, and
+release 1.7 (run 49, commit c84aca4) 1.204, 1.808, 1.165 and 0.068 ns; both
+have joined ``runs/stage_drift.csv``, with run 48.
 
 13.4 Hand-off views
 -------------------
