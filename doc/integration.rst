@@ -14,30 +14,39 @@ and its own power grid, which the chip feeds through the block's met5 straps.
 It runs ``clk`` at 100 MHz and ``pclk`` at 40 MHz. What the block does at its
 ports is given in *Abergele-HTT tunnel core: interface*.
 
-The figures below are those of release 1.6. Each comes from run 47, the
+The figures below are those of release 1.7. Each comes from run 49, the
 release build, which ran ``make signoff`` at 8 threads on a fresh clone of
-commit be1b99e with an empty build folder, with its sign-off run and its
+commit c84aca4 with an empty build folder, with its sign-off run and its
 hand-off views, unless the text names another source. The release commit
-ad4553b adds those views to ``views/`` and changes no input of a layout
+c109713 adds those views to ``views/`` and changes no input of a layout
 stage. The clock figures of section 3 were measured by ``make port_clock`` on
-run 47's routed layout and sign-off parasitics.
+run 49's routed layout and sign-off parasitics.
 
-Release 1.6 has the outline, pins, macros and power grid of release 1.5. Its
-flow differs from that of release 1.5 only in the placement seed, which is 2
-in place of 1. Of release 1.5's flow with seeds 1 to 5 (runs 44 and 46b to
-46e), only the layouts of seeds 2 and 3 met both the layer RC fit and every
-stage margin, and seed 2 fits to 3.63%. Run 47's layout meets both, again
-with the fit at 3.63%. Every stage from placement on was built anew, so the
-routing, clock arrival, timing, power and views differ from release 1.5. The
-mean ``clk`` arrival at ss is 5.249 ns, against 4.659 ns in release 1.5, and
-the ``clk`` tree has 20 to 24 levels against 19 to 23. The ``pclk`` tree has
-5 levels against 4, and its mean arrival at ss is 0.900 ns against 0.844 ns.
-A chip timed with the views of release 1.5 must therefore be timed again
-with those of release 1.6.
+Release 1.7 has the outline, pins, macros, power grid and placement seed (2)
+of release 1.6. Its RTL mends four faults at the ports. A CTRL or UNITID
+write now fails while a control beat is on the receive pins in the cycle
+before its decode. A transmit port's grant is revoked only while the other
+source has a credit that it can use, so the sources take turns when credits
+are short. A dropped Atomic Read-Modify-Write (111101) returns a non-posted
+credit. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are driven from
+``pclk`` flops, so a reset inside the ready cycle comes after the transfer.
+The flow takes the SRAM antenna figures measured on the macro layouts
+(0.600 um2 on the data, address, mask and select pins and 0.222 um2 on the
+clock pins) in place of the 0.06 um2 assumed before, bounds the cell count at
+150,000, and moves a tie cell back beside its load at placement.
 
-Release 1.6 is not signed off. As in releases 1.0 to 1.5, the outline goal
-stays open. The clock pin slew at tt reads 115.4 ps against 150 ps, with
-none of the 27,073 clock pins over.
+Every stage was built anew, so the routing, clock arrival, timing, power and
+views differ from release 1.6. The mean ``clk`` arrival at ss is 4.763 ns,
+against 5.249 ns in release 1.6, and the ``clk`` tree has 19 to 23 levels
+against 20 to 24. The ``pclk`` tree has 4 levels against 5, and its mean
+arrival at ss is 0.841 ns against 0.900 ns. A chip timed with the views of
+release 1.6 must therefore be timed again with those of release 1.7.
+
+Release 1.7 is not signed off. As in releases 1.0 to 1.6, the outline goal
+stays open. Run 49's stage drift stays inside every stage margin, but its
+layout misses the layer RC fit, with the worst data path at 5.30% and 6 paths
+over the 5% bound, where run 47 fitted to 3.63%. The clock pin slew at tt
+reads 106.9 ps against 150 ps, with none of the 27,091 clock pins over.
 
 1. Outline and pins
 ===================
@@ -61,8 +70,8 @@ edge and from the south on the west edge. A south group therefore runs
 ``credit[0]`` to ``credit[2]``, ``ctl``, ``data[0]`` to ``data[127]`` and
 ``valid``.
 
-The following table gives each group's place, from the abstract of run 47
-(release commit ad4553b), whose pins are those of release 1.1. Positions are
+The following table gives each group's place, from the abstract of run 49
+(release commit c109713), whose pins are those of release 1.1. Positions are
 pin centres in um, x on the south edge and y on the west edge.
 
 =====  =============  =====  =====  =====  ==========  ==========
@@ -104,9 +113,9 @@ the abstract each strap is one pin shape along its whole length. In the layout
 each strap end carries two overlapping pin shapes, 4.0 and 1.6 um long and
 1.6 um tall, flush with the west or east die edge.
 
-The following table gives the met5 straps of run 47, from its abstract
-(release commit ad4553b), with the pin shapes of the layout that sign-off fed.
-They are unchanged from release 1.5. Centres are in um from the south edge.
+The following table gives the met5 straps of run 49, from its abstract
+(release commit c109713), with the pin shapes of the layout that sign-off fed.
+They are unchanged from release 1.6. Centres are in um from the south edge.
 
 ========  ======  ==============  =============  ==========  ===============  =============
 net       straps  first centre y  last centre y  pitch (um)  abstract shapes  layout shapes
@@ -133,21 +142,21 @@ block's share is what sign-off measured with ideal supplies on all 292 pin
 shapes of each net at the strap ends. The rest is left to the chip's grid,
 measured at the block's met5 pins and under the block's current.
 
-The following table gives the shares, from sign-off of run 47 (commit
-be1b99e), at 289.14 mW, which sign-off estimates from the testbench workload's
-activity (about 161 mA).
+The following table gives the shares, from sign-off of run 49 (commit
+c84aca4), at 286.81 mW, which sign-off estimates from the testbench workload's
+activity (about 159 mA).
 
 ========  =======  ===============  ====================
 net       limit    block            left to the chip
 ========  =======  ===============  ====================
-``VPWR``  54.0 mV  10.27 mV, 0.57%  43.7 mV, 2.43%
-``VGND``  54.0 mV  9.93 mV, 0.55%   44.1 mV, 2.45%
+``VPWR``  54.0 mV  10.14 mV, 0.56%  43.9 mV, 2.44%
+``VGND``  54.0 mV  9.84 mV, 0.55%   44.2 mV, 2.45%
 ========  =======  ===============  ====================
 
 The worst points of both nets lie in the south band, far from both fed
-edges and below the first strap of each net, at a buffer of the band's clock
-tree, ``clkbuf_13_54__f_clock_root_band_net28283`` (x 1,673.5 um, y 10.9 um
-for ``VGND`` and y 8.2 um for ``VPWR``). The SRAMs have typical views only,
+edges, at a buffer of the band's clock tree,
+``clkbuf_11_51__f_clock_root_band_net26228`` (x 1,723.2 um, y 59.8 um for
+``VGND`` and y 57.1 um for ``VPWR``). The SRAMs have typical views only,
 so their share of the power, 179.77 mW in that estimate, is an estimate too.
 
 3. Clocks
@@ -159,17 +168,17 @@ so their share of the power, 179.77 mW in that estimate, is an estimate too.
 ``clk`` (10 ns) and ``pclk`` (25 ns) enter on the west edge (section 1.2) and
 are asynchronous to each other. Each drives its own tree, built from the kit's
 clock cells with a ``clkbuf_16`` at the root. The clock pins load the chip's
-trees with that buffer's input and the wire to it, 10.7 to 11.4 fF on
-``clk`` and 10.8 to 11.5 fF on ``pclk`` from ff to ss, in the timing models
-of run 47 (release commit ad4553b). Below its root the ``clk`` tree feeds two
+trees with that buffer's input and the wire to it, 11.5 to 12.5 fF on
+``clk`` and 9.8 to 10.2 fF on ``pclk`` from ff to ss, in the timing models
+of run 49 (release commit c109713). Below its root the ``clk`` tree feeds two
 region roots, each a ``clkbuf_16``, which the tree builder balanced against
 each other. A sink is assigned to the south band's root when its placement
 row starts below the split line at y 547.16 um, the lower edge of the south
 macro row's halo, so a row that crosses the line stays whole in the band. The
 band's root serves the registers and clock gates of the band. The macro rows'
 root serves the registers beside the macros and the 24 clock pins of the
-SRAMs, which are ordinary sinks of that tree. In run 47 the band's root has
-12,708 sinks and the macro rows' root 409. Every crossing between the clocks
+SRAMs, which are ordinary sinks of that tree. In run 49 the band's root has
+12,724 sinks and the macro rows' root 411. Every crossing between the clocks
 lands in a synchronizer or the APB handshake inside the block, so the chip
 need not relate the two clocks.
 
@@ -178,14 +187,14 @@ registers, not from the clock pin. The chip's registers that face the block
 must therefore be clocked at the block's mean arrival. Any difference between
 the two comes out of the setup budget in one direction and out of the hold
 margin in the other. The following table gives that mean by corner, from
-``make port_clock`` on run 47's routed layout and sign-off parasitics (commit
-be1b99e). Sign-off of run 47 gives the same values.
+``make port_clock`` on run 49's routed layout and sign-off parasitics (commit
+c84aca4). Sign-off of run 49 gives the same values.
 
 ========  ============  ============  ============
 clock     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ============  ============  ============
-``clk``   5.249 ns      2.923 ns      1.955 ns
-``pclk``  0.900 ns      0.521 ns      0.365 ns
+``clk``   4.763 ns      2.676 ns      1.804 ns
+``pclk``  0.841 ns      0.486 ns      0.340 ns
 ========  ============  ============  ============
 
 3.2 Port registers
@@ -201,47 +210,49 @@ and late, so the 5% derates of the constraints are not in the figures. The
 link and bridge groups reach ``clk`` registers only, and the APB group
 reaches ``pclk`` registers only. Sign-off holds every port register within
 0.5 ns of the mean for ``clk`` and 0.75 ns for ``pclk`` in the ``func`` mode,
-and within 1.2 ns in the ``shift`` mode. Sign-off of run 47 found at most
-0.198 ns for ``clk`` and 0.006 ns for ``pclk`` in the ``func`` mode, and
-0.251 ns in the ``shift`` mode, whose ``clk`` port registers include those of
+and within 1.2 ns in the ``shift`` mode. Sign-off of run 49 found at most
+0.135 ns for ``clk`` and 0.010 ns for ``pclk`` in the ``func`` mode, and
+0.402 ns in the ``shift`` mode, whose ``clk`` port registers include those of
 the scan ports.
 
 The following table gives the figures of the ``make port_clock`` run on run
-47's layout (commit be1b99e), in ns, from ``build/port_clock/CORNER.csv``.
+49's layout (commit c84aca4), in ns, from ``build/port_clock/CORNER.csv``.
 
 ============  ===========  ========  =========  =====  =====  =====  ======
 corner        group        clock     registers  min    max    skew   offset
 ============  ===========  ========  =========  =====  =====  =====  ======
-ss_100C_1v60  ``a_rx_``    ``clk``   133        5.174  5.311  0.138  0.076
-ss_100C_1v60  ``a_tx_``    ``clk``   133        5.252  5.446  0.194  0.197
-ss_100C_1v60  ``b_rx_``    ``clk``   133        5.177  5.303  0.125  0.072
-ss_100C_1v60  ``b_tx_``    ``clk``   133        5.237  5.343  0.106  0.093
-ss_100C_1v60  ``br_in_``   ``clk``   133        5.254  5.335  0.081  0.086
-ss_100C_1v60  ``br_out_``  ``clk``   133        5.276  5.447  0.170  0.198
-ss_100C_1v60  ``apb_``     ``pclk``  77         0.894  0.904  0.010  0.006
-tt_025C_1v80  ``a_rx_``    ``clk``   133        2.899  2.965  0.066  0.042
-tt_025C_1v80  ``a_tx_``    ``clk``   133        2.915  3.043  0.128  0.120
-tt_025C_1v80  ``b_rx_``    ``clk``   133        2.912  2.968  0.056  0.045
-tt_025C_1v80  ``b_tx_``    ``clk``   133        2.907  2.992  0.084  0.069
-tt_025C_1v80  ``br_in_``   ``clk``   133        2.928  2.993  0.064  0.069
-tt_025C_1v80  ``br_out_``  ``clk``   133        2.938  3.044  0.106  0.121
-tt_025C_1v80  ``apb_``     ``pclk``  77         0.518  0.524  0.007  0.004
-ff_n40C_1v95  ``a_rx_``    ``clk``   133        1.945  1.983  0.039  0.028
-ff_n40C_1v95  ``a_tx_``    ``clk``   133        1.941  2.027  0.087  0.072
-ff_n40C_1v95  ``b_rx_``    ``clk``   133        1.958  1.985  0.027  0.030
-ff_n40C_1v95  ``b_tx_``    ``clk``   133        1.945  1.990  0.045  0.034
-ff_n40C_1v95  ``br_in_``   ``clk``   133        1.956  1.990  0.034  0.035
-ff_n40C_1v95  ``br_out_``  ``clk``   133        1.955  2.028  0.073  0.073
-ff_n40C_1v95  ``apb_``     ``pclk``  77         0.362  0.367  0.005  0.003
+ss_100C_1v60  ``a_rx_``    ``clk``   134        4.695  4.821  0.127  0.068
+ss_100C_1v60  ``a_tx_``    ``clk``   133        4.742  4.851  0.109  0.088
+ss_100C_1v60  ``b_rx_``    ``clk``   134        4.682  4.846  0.164  0.084
+ss_100C_1v60  ``b_tx_``    ``clk``   133        4.729  4.868  0.139  0.105
+ss_100C_1v60  ``br_in_``   ``clk``   133        4.731  4.830  0.098  0.067
+ss_100C_1v60  ``br_out_``  ``clk``   134        4.628  4.867  0.239  0.135
+ss_100C_1v60  ``apb_``     ``pclk``  76         0.835  0.850  0.015  0.010
+tt_025C_1v80  ``a_rx_``    ``clk``   134        2.635  2.706  0.071  0.042
+tt_025C_1v80  ``a_tx_``    ``clk``   133        2.674  2.739  0.065  0.063
+tt_025C_1v80  ``b_rx_``    ``clk``   134        2.625  2.737  0.111  0.060
+tt_025C_1v80  ``b_tx_``    ``clk``   133        2.662  2.749  0.087  0.073
+tt_025C_1v80  ``br_in_``   ``clk``   133        2.667  2.718  0.052  0.042
+tt_025C_1v80  ``br_out_``  ``clk``   134        2.599  2.749  0.150  0.077
+tt_025C_1v80  ``apb_``     ``pclk``  76         0.483  0.490  0.007  0.003
+ff_n40C_1v95  ``a_rx_``    ``clk``   134        1.778  1.818  0.040  0.026
+ff_n40C_1v95  ``a_tx_``    ``clk``   133        1.798  1.844  0.046  0.040
+ff_n40C_1v95  ``b_rx_``    ``clk``   134        1.775  1.840  0.065  0.036
+ff_n40C_1v95  ``b_tx_``    ``clk``   133        1.793  1.846  0.053  0.042
+ff_n40C_1v95  ``br_in_``   ``clk``   133        1.800  1.831  0.031  0.027
+ff_n40C_1v95  ``br_out_``  ``clk``   134        1.748  1.845  0.097  0.056
+ff_n40C_1v95  ``apb_``     ``pclk``  76         0.337  0.342  0.004  0.002
 ============  ===========  ========  =========  =====  =====  =====  ======
 
-At ss every port register lies within 0.20 ns of the mean. The largest
-offset, 0.198 ns, is a late arrival in ``br_out_`` (5.447 ns against the mean
-of 5.249 ns), and ``a_tx_`` comes within 1 ps of it. The earliest register,
-in ``a_rx_``, arrives 0.076 ns before the mean. A group's registers count its
-input and output ports together, so the receive groups include the registers
-that drive their credit outputs and the transmit groups those that take their
-credit inputs.
+At ss every port register lies within 0.14 ns of the mean. The largest
+offset, 0.135 ns, is an early arrival in ``br_out_`` (4.628 ns against the
+mean of 4.763 ns). The latest register, in ``b_tx_``, arrives 0.105 ns after
+the mean. A group's registers count its input and output ports together, so
+the receive groups include the registers that drive their credit outputs and
+the transmit groups those that take their credit inputs. The receive groups
+count 134 registers, one more than in release 1.6, because the write guard
+now takes the valid pin of each receive port. The ``apb_`` group counts 76,
+one fewer.
 
 4. Port budgets
 ===============
@@ -272,9 +283,9 @@ In the ``func`` mode the periods are 10 ns for ``clk`` and 25 ns for
 ``pclk``, with a setup uncertainty of 0.30 and 0.75 ns, and in the ``shift``
 mode both are 40 ns with 1.20 ns. Hold uncertainty is 50 ps in both modes.
 Setup and hold at the ports are timed with 5% derates on cells and nets, and
-10% on the SRAMs. Sign-off of run 47 (commit be1b99e) met every path with
-+1.277 ns of setup slack at ss and +0.097 ns of hold slack at ff in the
-``func`` mode, and +10.524 ns of setup slack in the ``shift`` mode.
+10% on the SRAMs. Sign-off of run 49 (commit c84aca4) met every path with
++1.641 ns of setup slack at ss and +0.093 ns of hold slack at ff in the
+``func`` mode, and +10.227 ns of setup slack in the ``shift`` mode.
 
 ``rst_n`` and ``presetn`` have no budget. Each is bounded by 10 ns to every
 register, with no clock latency counted at the register, and has no hold
@@ -304,17 +315,18 @@ reset        domain    chip connection
 
 The ``presetn`` synchronizer is placed beside its pin on the west edge. The
 ``rst_n`` synchronizer and its test bypass mux are placed near the middle of
-the core's 2,695 reset pins, which a buffer tree built at placement drives.
-Their exact place is chosen anew in each build. In run 47 (commit be1b99e)
-they stand at x 1,318 um, y 329 um (x 1,250 um, y 348 um in run 44), about
+the core's 2,713 reset pins, which a buffer tree built at placement drives.
+Their exact place is chosen anew in each build. In run 49 (commit c84aca4)
+they stand at x 1,326 um, y 229 um (x 1,318 um, y 329 um in run 47), about
 1.3 mm from the pin. The path from ``rst_n`` runs through the input buffer
-and ten more buffers, the last of which drives both stages of the
-synchronizer. Sign-off times it at ss, derates included, at 2.66 ns from the
-pin to either stage. The model check (section 6.5) reads 7.748 ns of slack on
-it at ss against the 10 ns bound of section 4, at the first stage, where
-release 1.5 read 8.067 ns, release 1.4 read 8.198 ns, release 1.3 read
-8.489 ns and release 1.2, whose synchronizer stood 21 um from the pin, read
-9.555 ns.
+and nine more buffers to the first stage. The eighth of them also drives the
+second stage, and the ninth also drives the test bypass mux. Sign-off times
+the path at ss, derates included, at 2.77 ns from the pin to the first stage
+and 2.52 ns to the second. The model check (section 6.5) reads 7.619 ns of
+slack on it at ss against the 10 ns bound of section 4, at the first stage,
+where release 1.6 read 7.748 ns, release 1.5 read 8.067 ns, release 1.4 read
+8.198 ns, release 1.3 read 8.489 ns and release 1.2, whose synchronizer stood
+21 um from the pin, read 9.555 ns.
 
 A partner of a stream port must be able to count credits within 8 ``clk``
 cycles of ``rst_n`` rising (*Abergele-HTT tunnel core: interface*, section
@@ -329,26 +341,26 @@ both high, holds ``rst_n`` and ``presetn`` high, and runs ``clk`` and
 ``pclk`` in phase at 25 MHz (40 ns). Each chain shifts from ``scan_in[k]`` to
 ``scan_out[k]`` on the rising clock edge. The macros are not scanned.
 
-The following table gives the chains of run 47 (commit be1b99e), as placement
+The following table gives the chains of run 49 (commit c84aca4), as placement
 stitched them, from the placed design's check and the scan shift simulation.
-They are the same in number and length as in release 1.5.
 A lockup latch adds no cycle, so each chain's shift length is its count of
 flops.
 
-=======  ===============================  =====  ======  ==========================
-chains   ports                            flops  lockup  clocks
-=======  ===============================  =====  ======  ==========================
-0        ``scan_in[0]``, ``scan_out[0]``  1,691  2       ``clk``, ``pclk``, ``clk``
-1 to 15  ``scan_in[k]``, ``scan_out[k]``  1,692  0       ``clk``
-=======  ===============================  =====  ======  ==========================
+=======  =================================  =====  ======  ==========================
+chains   ports                              flops  lockup  clocks
+=======  =================================  =====  ======  ==========================
+0        ``scan_in[0]``, ``scan_out[0]``    1,693  2       ``clk``, ``pclk``, ``clk``
+1 to 14  ``scan_in[k]``, ``scan_out[k]``    1,693  0       ``clk``
+15       ``scan_in[15]``, ``scan_out[15]``  1,694  0       ``clk``
+=======  =================================  =====  ======  ==========================
 
-The 16 chains hold all 27,071 flops of the block. Chain 0 passes from
-``clk`` flops to ``pclk`` flops and back through its two lockup latches. The
-SRAM wrappers deselect both ports of every macro while ``scan_en`` is high, so
-the macros neither read nor write while the chains shift. The scan shift
-simulation of run 47 found ``csb0`` and ``csb1`` of all 12 macros high at each
-of their 6,896 clock edges. The scan ports are timed against ``clk`` with
-10 ns outside the block in both modes (section 4).
+The 16 chains hold all 27,089 flops of the block, 18 more than in release 1.6.
+Chain 0 passes from ``clk`` flops to ``pclk`` flops and back through its two
+lockup latches. The SRAM wrappers deselect both ports of every macro while
+``scan_en`` is high, so the macros neither read nor write while the chains
+shift. The scan shift simulation of run 49 found ``csb0`` and ``csb1`` of all
+12 macros high at each of their 6,904 clock edges. The scan ports are timed
+against ``clk`` with 10 ns outside the block in both modes (section 4).
 
 6. Timing views
 ===============
@@ -360,8 +372,8 @@ of their 6,896 clock edges. The scan ports are timed against ``clk`` with
 ``build/handoff/`` and checks them. ``make views`` copies the abstract, the
 six timing models and the two hand-off SDCs into ``views/``, where they are
 committed, and sign-off checks the committed copies against those just built.
-The copies in ``views/`` are those of run 47, added by the release commit
-ad4553b. The following table lists the views.
+The copies in ``views/`` are those of run 49, added by the release commit
+c109713. The following table lists the views.
 
 ==============================  =====================================================
 file                            content
@@ -379,7 +391,7 @@ file                            content
 ==============================  =====================================================
 
 MODE is ``func`` or ``shift``, and CORNER is ``ss_100C_1v60``,
-``tt_025C_1v80`` or ``ff_n40C_1v95``. The abstract check passed on run 47's
+``tt_025C_1v80`` or ``ff_n40C_1v95``. The abstract check passed on run 49's
 abstract, with 917 signal pins and 2 supply pins. It fails on a pin off its
 edge or layer, a layer up to met4 left open, a supply pin without a strap
 across the die, or a met5 obstruction.
@@ -399,8 +411,8 @@ The clock-to-output arcs carry no derate. Each model states in its banner
 that its user applies 5% early and late on cell delays to them, which the
 hand-off SDC of its mode sets. The arcs of ``rst_n`` and ``presetn`` count no
 clock latency, for the bound of 10 ns from the pin that the SDC gives them.
-In run 47's views (release commit ad4553b) the slow ``func`` model gives
-``a_tx_data[0]`` a clock-to-output delay of 6.86 ns and the fast one 2.42 ns,
+In run 49's views (release commit c109713) the slow ``func`` model gives
+``a_tx_data[0]`` a clock-to-output delay of 6.09 ns and the fast one 2.18 ns,
 for an ideal clock edge and the least load of their tables.
 
 6.3 Hand-off constraints
@@ -418,21 +430,21 @@ exactly one corner is loaded. It also sets the 5% early and late derate that
 the models' clock-to-output arcs need, and 10% on the SRAMs.
 
 The following table gives the arrivals, which are the same in both SDCs of
-run 47 (release commit ad4553b).
+run 49 (release commit c109713).
 
 ============  ===================  ====================
 corner        ``clk_outside`` ns   ``pclk_outside`` ns
 ============  ===================  ====================
-ss_100C_1v60  5.216                0.897
-tt_025C_1v80  2.885                0.517
-ff_n40C_1v95  1.927                0.361
+ss_100C_1v60  4.734                0.841
+tt_025C_1v80  2.636                0.484
+ff_n40C_1v95  1.772                0.337
 ============  ===================  ====================
 
 These are measured in the hand-off session on the hand-off SPEFs. For
-``clk`` they lie up to 0.038 ns (at tt) below the means of section 3.1, and
-for ``pclk`` up to 4 ps below them. The trees of release 1.6 are longer than
-those of release 1.5, whose SDCs held 4.617 ns for ``clk_outside`` and
-0.842 ns for ``pclk_outside`` at ss. The resets keep their input delays on
+``clk`` they lie up to 0.041 ns (at tt) below the means of section 3.1, and
+for ``pclk`` within 3 ps of them. The trees of release 1.7 are shorter than
+those of release 1.6, whose SDCs held 5.216 ns for ``clk_outside`` and
+0.897 ns for ``pclk_outside`` at ss. The resets keep their input delays on
 ``clk`` and ``pclk`` themselves, whose arrival at the port is zero, so their
 bound runs from the pin. The bounds and hold exclusions between ``clk`` and
 ``pclk`` stand in the ``func`` SDC with the outside clocks added.
@@ -469,7 +481,7 @@ compares the worst setup and hold slack of the inputs and of the outputs of
 each port group: the six stream prefixes, ``apb_``, the scan ports and the
 resets. It fails where a model's slack differs from the block's by more than
 0.05 ns, where only one of them has a path, or where a group has no path in
-either mode. On run 47 (commit be1b99e) it passed on all 204 rows, 183 of
+either mode. On run 49 (commit c84aca4) it passed on all 204 rows, 183 of
 them with a path in both and the rest with a path in neither, such as the
 scan ports in the ``func`` mode.
 
@@ -479,31 +491,30 @@ mode and corner, in ns.
 ============  ========  =========
 corner        ``func``  ``shift``
 ============  ========  =========
-ss_100C_1v60  0.0105    0.0105
-tt_025C_1v80  0.0068    0.0068
-ff_n40C_1v95  0.0044    0.0044
+ss_100C_1v60  0.0239    0.0239
+tt_025C_1v80  0.0151    0.0151
+ff_n40C_1v95  0.0096    0.0096
 ============  ========  =========
 
-At ss the largest in both modes is on the setup of the ``br_out_`` outputs,
-where the model is the tighter. It reads 2.2555 ns against the block's
-2.2660 ns in the ``func`` mode, 39.5 ps inside the check's limit, and the
-``a_rx_`` inputs follow with 2.1556 ns against 2.1653 ns. The model reads
-looser in a few places, by 8.4 ps at most. The largest is on the hold of the
-``a_tx_`` inputs, by 8.4 ps at ss (0.5732 ns against 0.5648 ns), 6.8 ps at
-tt and 4.4 ps at ff, which are the largest differences at tt and ff, and the
-``b_rx_`` inputs follow with 8.2, 5.1 and 3.6 ps. On the resets it reads
-looser by 2.5 ps at ss (7.7508 ns against the block's 7.7483 ns), and on
-output hold and the setup of the other inputs by 0.7 ps at most. A chip that
-times the block with the model must therefore keep 9 ps of hold margin at
-ss, 7 ps at tt and 5 ps at ff, 3 ps of margin on the reset bound and 1 ps of
-setup margin on the other inputs. At ff the model agrees with the block
-within 4.4 ps on every group.
+At every corner and in both modes the largest is on the setup of the
+``a_tx_`` inputs, where the model is the tighter. At ss it reads 2.3260 ns
+against the block's 2.3499 ns in the ``func`` mode, 26.1 ps inside the
+check's limit, and the ``b_tx_`` inputs follow with 2.6676 ns against
+2.6785 ns. The model reads looser in a few places, by 18.9 ps at most. The
+largest is on the hold of the ``a_tx_`` inputs, by 18.9 ps at ss (1.3077 ns
+against 1.2888 ns), 5.0 ps at tt and 3.2 ps at ff, and the ``a_rx_`` inputs
+follow with 9.7, 2.3 and 4.1 ps. On output hold and the setup of a few
+inputs it reads looser by 1.1 ps at most. On the resets it reads tighter, by
+1.2 ps at ss (7.6182 ns against the block's 7.6194 ns). A chip that times
+the block with the model must therefore keep 19 ps of hold margin at ss and
+5 ps at tt and ff, and 2 ps of setup margin on the inputs. At ff the model
+agrees with the block within 9.6 ps on every group.
 
 6.6 Known limits
 ----------------
 
 Outputs read tighter with the hand-off SDC than in sign-off's reading of the
-block's constraints, by 10% of the outside clock's arrival, which is 0.52 ns
+block's constraints, by 10% of the outside clock's arrival, which is 0.47 ns
 at ss. The outside clock takes its early arrival when it captures a setup
 check, as the chip's registers will, while the register that the block's
 constraints refer to lends its late arrival to every setup check. Run 21
@@ -514,9 +525,9 @@ The resets are bounded from the pin. The 10 ns cover the block alone, and the
 chip times its own reset path up to the pin. Sign-off's timer, reading the
 block's constraints, starts the same bound at the clock arrival of the
 register that they refer to, so it reports the resets with less slack than
-the hand-off views do. In run 47 sign-off reads 2.235 ns of recovery slack at
-ss from ``rst_n`` to the synchronizer's first stage and 2.238 ns to its
-second, where the model check reads 7.748 ns.
+the hand-off views do. In run 49 sign-off reads 2.627 ns of recovery slack at
+ss from ``rst_n`` to the synchronizer's first stage and 2.875 ns to its
+second, where the model check reads 7.619 ns.
 
 The model writer leaves out exceptions given with ``-through`` or ``-to``. At
 the ports these cover only the paths from ``rst_n`` to ``pclk`` registers,
@@ -536,7 +547,7 @@ block only at its pins.
 
 Inside the block, the 12 SRAMs stand in three rows across the north, in four
 columns, each with a 10 um halo in which no cell is placed. The following
-table gives their columns and rows in run 47 (commit be1b99e), unchanged
+table gives their columns and rows in run 49 (commit c84aca4), unchanged
 since run 14, with macro edges in um.
 
 =========================  ====================  =================  ======
@@ -552,7 +563,7 @@ B's buffer                 2,173.50 to 2,856.60                     3
 The rows span y 557.16 to 973.70, 1,040.16 to 1,456.70 and 1,523.16 to
 1,939.70 um, with channels of 66.46 um between them. The channels hold
 placement rows for the registers beside the macros. The placed design's check
-of run 47 found rows at least 40 um deep beyond the halo on every face of
+of run 49 found rows at least 40 um deep beyond the halo on every face of
 every macro (least 40.02 um) and no cell within a halo. All other logic lies
 in the south band below the south row, behind the stream ports. The bridge's
 macros are 397.5 um tall against 416.54 um for the others, and share the top
