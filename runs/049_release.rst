@@ -96,3 +96,22 @@ differs from run 49's in one tie cell's place at placement and all that
 followed from it, fitted to 3.39% on both routes. The fit's dependence on
 the layout (runs 44 and 46b to 46e) is unchanged, and the miss stands in
 ``signoff/pending``. ``make signoff`` therefore ended "not signed off".
+
+Release bars
+------------
+
+``signoff run --release`` (71 minutes) on run 49's build, in a clone with c109713
+checked out, with a bare environment, failed on the outline goal alone (29 groups passed, ``rebuilt`` and ``record`` among them):
+
+::
+
+    PASS  rebuilt      9 of 9 items passed, 8 s
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 5.824e+06 (at most 5.32e+06) [open: ...]
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL htt_tunnel (not signed off): 29 passed; failed: goals; not applicable: lock, frozen, levels, faults
+
+``make flow_release`` then collected the set-up, the cell lists, the SRAM
+LEFs with their measured antenna figures, run 49's best layer RC fit
+(``layer_rc.rejected.tcl`` and its report) and the margins with their drift
+in ``build/flow_release``.
