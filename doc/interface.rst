@@ -326,9 +326,9 @@ reset.
 -------------------------
 
 ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are driven from ``pclk``
-flops and change only on a rising ``pclk`` edge. A reset that is asserted once
-the ready cycle has begun comes after the transfer, which completes as it
-would have without the reset.
+flops and change only on a rising ``pclk`` edge, or at once when ``presetn``
+is asserted. An assertion of ``rst_n`` once the ready cycle has begun comes
+after the transfer, which completes as it would have without it.
 
 An APB access during which ``rst_n`` is asserted either completes with
 ``apb_pslverr`` and has no effect, or is performed whole, before or after the

@@ -70,8 +70,8 @@ request of a transfer is raised, the ``pclk`` half ends the transfer with
 ``apb_pslverr`` and drops the request. A write that the ``clk`` half applied
 before its reset is erased by that reset, so the write has not landed and the
 error is true. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are ``pclk``
-flops, so a reset that falls once the ready cycle has begun comes after the
-transfer.
+flops, so a ``clk`` domain reset that falls once the ready cycle has begun
+comes after the transfer.
 
 A window write is applied to both matcher copies before the acknowledge rises,
 so it takes effect for every header that arrives after the APB transfer
