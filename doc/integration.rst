@@ -29,7 +29,8 @@ before its decode. A transmit port's grant is revoked only while the other
 source has a credit that it can use, so the sources take turns when credits
 are short. A dropped Atomic Read-Modify-Write (111101) returns a non-posted
 credit. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are driven from
-``pclk`` flops, so a reset inside the ready cycle comes after the transfer.
+``pclk`` flops, so an assertion of ``rst_n`` inside the ready cycle comes
+after the transfer.
 The flow takes the SRAM antenna figures measured on the macro layouts
 (0.600 um2 on the data, address, mask and select pins and 0.222 um2 on the
 clock pins) in place of the 0.06 um2 assumed before, bounds the cell count at

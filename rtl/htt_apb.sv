@@ -163,7 +163,7 @@ module htt_apb (
   // The three outputs are pclk registers alone, so they change only on a
   // rising pclk edge. The answer takes core_ready itself, since the retimed
   // copy misses a core reset in the last cycle before the ready cycle, whose
-  // write that reset erases. A reset that falls once the ready cycle has
+  // write that reset erases. An assertion of rst_n once the ready cycle has
   // begun comes after the transfer.
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
